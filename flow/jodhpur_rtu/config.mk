@@ -41,6 +41,10 @@ PARTITION_FAST_LIB ?= $(PROJECT_ROOT)/build/flow/results/asap7/rtu_partition/bas
 SRAM_LEFS = $(KIT_MACROS)/lef/fakeram7_64x256.lef $(KIT_MACROS)/lef/fakeram7_64x28.lef
 SRAM_LIBS = $(KIT_MACROS)/lib/NLDM/fakeram7_64x256.lib $(KIT_MACROS)/lib/NLDM/fakeram7_64x28.lib
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(PARTITION_LEF)
+PARTITION_GDS ?= $(PROJECT_ROOT)/build/flow/results/asap7/rtu_partition/base/6_final.gds
+export ADDITIONAL_GDS = $(PARTITION_GDS)
+# the kit's SRAMs and register files have no layout
+export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PARTITION_SLOW_LIB)
 
 export CORNERS = slow fast
@@ -94,3 +98,4 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/congestion.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl

@@ -75,3 +75,6 @@ export SETUP_SLACK_MARGIN = 0
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(PARTITION_FLOW)/global_route.tcl
+# no repair at global route: it added 4,595 hold buffers at a 10 ps margin (run partition-route-1), routed
+# setup reads better than the global-route estimate, and misses left after extraction go to the ECO stage.
+export SKIP_INCREMENTAL_REPAIR = 1
