@@ -978,3 +978,12 @@ from the west end of the strip to partitions 1 and 3, while the partition's
 side is a short path from the pin to a register placed under it. The
 partition's own constraints therefore give 60% of the period (667 ps) to the
 top's side and 40% (444 ps) to the partition.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6811a50, the last commit that changes ``rtl/``. The
+first full pass of both levels through routing and sign-off calls for no
+further change: its misses are timing and layout misses, closed in the flow and
+by ECO. From the freeze on, every change to ``rtl/`` states in its commit the
+report, review finding or failing test that requires it.

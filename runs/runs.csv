@@ -11,3 +11,6 @@ top-place-6,jodhpur_rtu,aa85af8 RTL,placement (ideal clocks) and global route of
 top-place-7,jodhpur_rtu,aa85af8 RTL,placement (ideal clocks) and global route of the placed floorplan,72.9,0.0,12.9 / -5.6,"1,693 after 3 iterations (96.1 um, inner banks flipped, rejected)",not run,not recorded,40017,not recorded
 top-place-8,jodhpur_rtu,fb21cbc,placement (ideal clocks),50.7,0.0,12.7 / -5.5,not run,not run,6258.5,40048,81.1
 top-cts-1,jodhpur_rtu,2e8c9c5,clock tree and global route after the tree (no detailed route),-11.8 (placement estimate),-21.9 (placement estimate),-18.4 after the tree,"217 at 204 edges after 25 iterations",not run,not recorded,not recorded,not recorded
+partition-route-2,rtu_partition,d62108b,"routed, finished, GDS and views; whole sign-off run",-19.5 (sign-off),-853.1 (sign-off),-3.2 TT / -9.0 FF (sign-off),0,"0 router violations; sign-off DRC PASS",not recorded,not recorded,not recorded
+top-route-1,jodhpur_rtu,d62108b,global route after the tree; detailed route stopped after its first pass,not recorded,not recorded,not recorded,0 after 6 iterations,"23,655 router violations after the first pass (stopped)",not recorded,not recorded,not recorded
+top-place-9,jodhpur_rtu,d62108b,placement (ideal clocks) on the routed partition's views,37.8,0.0,12.8 / -5.6,not run,not run,6246.3,39936,81.1

@@ -59,3 +59,23 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones after synthesis and the chains are stitched after placement"
+
+# ports that the block does not use
+[[allow]]
+what = "unread_input"
+names = ["node_word[231]", "node_word[232]", "node_word[233]", "node_word[234]", "node_word[235]", "node_word[236]",
+         "node_word[237]", "node_word[238]", "node_word[239]", "node_word[240]", "node_word[241]", "node_word[242]",
+         "node_word[243]", "node_word[244]", "node_word[245]", "node_word[246]", "node_word[247]", "node_word[248]",
+         "node_word[249]", "node_word[250]", "node_word[251]", "node_word[252]", "node_word[253]", "node_word[254]",
+         "node_word[255]"]
+reason = "bits 231 to 255 of the node word are reserved in the node format and read by no unit"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition's reset is synchronous and registered at its edge, so it needs no bypass in test mode and only scan_en acts inside the block; the port keeps the scan interface the same at both levels"
+
+[[allow]]
+what = "constant_output"
+names = ["leaf_data[93]", "leaf_data[94]"]
+reason = "the partition field of a leaf record is tied to 0 inside the block, since one layout serves all four copies; result return writes each copy's index there"

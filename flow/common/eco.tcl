@@ -104,6 +104,10 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+# The budgets are measured from the registers' clock arrivals, which an ideal clock does not give, so
+# the constraints are read again once the clock is propagated.
+log_cmd read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -113,6 +117,13 @@ eco_report before
 remove_fillers
 set before [eco_cells]
 log_cmd global_route -start_incremental
+
+# functional patch
+if {[env_var_exists_and_non_empty ECO_PATCH]} {
+  source $::env(ECO_PATCH)
+  global_connect
+  eco_report patched
+}
 repair_timing_helper -setup
 repair_timing_helper -hold
 

@@ -1,0 +1,87 @@
+# request credits reset to six
+# The routed partition was placed from a netlist synthesised with four request credits, where bit 1 of
+# the count resets to 0. At six it resets to 1, so the gate in front of that flop, (A1 | A2) & reset_n,
+# becomes (A1 | A2) | reset. The rest of the count's logic is the same at both depths.
+set block [ord::get_db_block]
+set flop ""
+foreach inst [$block getInsts] {
+  if {[string map {\\ {}} [$inst getName]] eq {u_control/request_credits[1]$_SDFF_PN0_}} {
+    set flop $inst
+  }
+}
+if {$flop eq ""} {
+  error "eco patch: no request_credits\[1\] flop"
+}
+set data [[$flop findITerm D] getNet]
+set gate ""
+foreach iterm [$data getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set gate [$iterm getInst]
+  }
+}
+if {$gate eq "" || [[$gate getMaster] getName] ne "OA21x2_ASAP7_75t_L"} {
+  error "eco patch: request_credits\[1\] is not fed by the expected OA21 gate"
+}
+
+# active-high reset: the input of the inverter that makes reset_n
+set net [[$gate findITerm B] getNet]
+set inversions 0
+while {$inversions == 0} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "eco patch: reset_n has no driver cell"
+  }
+  set master [[$driver getMaster] getName]
+  if {[string match INV* $master]} {
+    set inversions 1
+  } elseif {![string match BUF* $master]} {
+    error "eco patch: reset_n comes from $master, not a buffer or inverter"
+  }
+  set net [[$driver findITerm A] getNet]
+}
+set reset $net
+
+set or3 [odb::dbInst_create $block [[ord::get_db] findMaster OR3x1_ASAP7_75t_L] eco_request_credits_reset]
+$or3 setLocation {*}[$gate getLocation]
+$or3 setPlacementStatus PLACED
+set first [[$gate findITerm A1] getNet]
+set second [[$gate findITerm A2] getNet]
+odb::dbInst_destroy $gate
+[$or3 findITerm A] connect $first
+[$or3 findITerm B] connect $second
+[$or3 findITerm C] connect $reset
+[$or3 findITerm Y] connect $data
+utl::report "eco patch: request_credits\[1\] resets to 1 from [$reset getName]"
+
+# scan outputs through a buffer
+# The chains end on a flop's output pin wired straight to the port.
+foreach port [$block getBTerms] {
+  if {![string match {scan_out*} [$port getName]]} {
+    continue
+  }
+  set chain [$port getNet]
+  set driver ""
+  foreach iterm [$chain getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set index [string map {[ _ ] {}} [$port getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] eco_${index}_buffer]
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block eco_${index}]
+  $port disconnect
+  $port connect $output
+  [$buffer findITerm A] connect $chain
+  [$buffer findITerm Y] connect $output
+  utl::report "eco patch: [$port getName] buffered"
+}

@@ -6,24 +6,24 @@ The design has two levels. The top, `jodhpur_rtu`, holds dispatch, the configura
 
 ![The top placed: four partitions mirrored round the 96 um strip, the node banks in the strip and the tag RAMs beyond them](doc/images/jodhpur_rtu_placed.png)
 
-The picture is the top after placement (run top-place-5), drawn by `scripts/layout_image.tcl` at 0.5 um per pixel; the power grid covers most of it. Its global-route congestion map after thirty rip-up iterations, with no overflow, is `doc/images/jodhpur_rtu_congestion.png`, and the placed partition (run partition-place-2, pins along the north edge, register files in mirrored pairs along the south edge) is `doc/images/rtu_partition_placed.png`.
+The picture is the top after placement (run top-place-5), drawn by `scripts/layout_image.tcl` at 0.5 um per pixel; the power grid covers most of it. Its global-route congestion map after thirty rip-up iterations, with no overflow, is `doc/images/jodhpur_rtu_congestion.png`. The placed partition (run partition-place-2, pins along the north edge, register files in mirrored pairs along the south edge) is `doc/images/rtu_partition_placed.png`, and the routed partition (run partition-route-2, 0.2 um per pixel) is `doc/images/rtu_partition_routed.png`.
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each; bench figures are from `signoff run --only lock,design,bench` and `--only mutants` in a clean-clone run of `make ci` on commit 2e8c9c5, and coverage from `--only coverage` on the same RTL. Nothing is signed off: no level has a routed database yet, and no whole sign-off run has been made.
+Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each; bench figures are from `signoff run --only lock,design,bench` and `--only mutants` in a clean-clone run of `make ci` on commit 2e8c9c5, and coverage from `--only coverage` on the same RTL. The partition's routed figures come from one whole `signoff run signoff/rtu_partition.toml` on the database of run partition-route-2 (flow of commit d62108b). Nothing is signed off: that run is not PASS, and the top has no routed database.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 1.111 ns | partition: setup WNS -10.4 ps after placement; +0.2 ps after the tree; -9.5 ps at global route | partition-place-2, partition-route-1 |
+| core clock at SS (0.63 V, 100 C) | 1.111 ns | partition: setup WNS -10.4 ps after placement; +0.2 ps after the tree; -19.5 ps routed and extracted (125 endpoints, lane code multiply), no repair after the tree | partition-place-2, partition-route-1, partition-route-2 (sign-off) |
 | | | top: setup WNS +75.7 ps after placement; -11.8 ps after the tree (placement estimates, two clock gate enables in dispatch) | top-place-5, top-cts-1 |
 | placed slack at this stage | within 5% of the period (-56 ps) | met at both levels | partition-place-2, top-place-5 |
-| hold after the tree | not negative at any corner | partition 0.0 ps with 9,917 hold buffers (14,500 after repair at global route); top -18.4 ps after 4,800 hold buffers | partition-route-1, top-cts-1 |
+| hold | not negative at any corner | partition 0.0 ps after the tree with 9,917 hold buffers; routed -9.0 ps at FF (257 endpoints) and -3.2 ps at TT; top -18.4 ps after the tree with 4,800 hold buffers | partition-route-1, partition-route-2 (sign-off), top-cts-1 |
 | clock insertion and skew | the top balances each partition's pin against its view | partition registers 307 / 362 / 416 ps at SS (min / mean / max), skew 109 ps; register files 202 to 369 ps | partition-route-1 (`make clock-report`) |
 | throughput, workload run | at least 3.96 nodes per cycle | 3.976 | bench (test=workload) |
 | virus run node rate | at least 3.96 nodes per cycle | 3.995 | bench (test=virus) |
 | per-ray loop | at most 12 cycles | 11 cycles, checked by an assertion in every run; 18 cycles a node for a lone ray including the cache | bench (test=directed) |
 | coverage | 90% of lines and branches | 100% of lines (1,175), 99.4% of branches (476 of 479) | `signoff run --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 in control (95%); the two survivors are listed under Status | `make ci` on 2e8c9c5 |
+| mutants | 26 of 30, 14 of 20 in control | top's draw 28 of 30 (93.3%), 19 of 20 in control (95%); the partition's own draw 24 of 30 (80%) | `make ci` on 2e8c9c5; partition-route-2 (sign-off) |
 | partition cells | about 26,000 (limit 78,000 logic cells at synthesis) | 93,270 placed, 85,209 without buffers, ties and taps, 12,895 scan flops | partition-place-2 |
 | top's own cells | about 15,000 (limit 45,000) | 40,048 placed, 31,665 without buffers, ties and taps, 9,855 scan flops | top-place-8 |
 | SLVT share | at most 35% of cells | partition 19.5%, top 9.4% (taps, ties and fill not counted) | `make check-vt-share` on partition-place-2 and top-place-8 |
@@ -31,27 +31,32 @@ Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) wi
 | partition pins | all on the north edge | all 734 signal pins on the north edge | partition-place-2 |
 | top outline and channels | channels at most 12 um, strip about 70 um | 398.1 x 376.4 um, channels 10.0 um, strip 96.1 um (raised for routing, see the specification) | top-place-5, `make check-top-floorplan` |
 | macros | 44, in mirrored pairs | 44 (36 in the partitions, 8 at the top), pairs mirrored, pins facing the crossbar | `make check-top-floorplan` on top-place-8 |
-| top global route of the placed floorplan | no overflow | 0 on every layer after 30 rip-up iterations; after the tree, 217 at 204 edges after 25 iterations | top-place-5, top-cts-1 |
+| top global route | no overflow | placed floorplan 0 after 30 rip-up iterations; after the tree 217 at 204 edges after 25 (stock layer adjustments), 0 after 6 with the upper layers opened | top-place-5, top-cts-1, top-route-1 |
 | scan | four chains per partition, four at the top (three core, one fabric) | partition 4 chains of 3,223 to 3,224 flops, shifted at netlist level; top 3 x 2,574 on core_clk and 2,132 on fabric_clk | partition-place-2 (`make scan-shift`), top-place-8 |
 | protocol models | no error | fill protocol, lookup pipeline and reset handshake models pass, each planted fault caught | `make model` |
 | four-state run | no control output unknown after reset | 0 unknowns in 1,252 core and 1,112 fabric samples, as written and in mux form | `make xcheck` |
 | static IR drop at 1.25 times virus power | 3% shared: 0.4% partition, 2.0% top at the virus run's own power | not run | |
-| routing, DRC, LVS, flat timing | sign-off | not run: the partition's detailed route was stopped (partition-route-1) | |
+| routing, DRC, LVS | sign-off | partition: 0 router violations after seven passes, antenna 0, sign-off DRC and LVS PASS; top: not routed | partition-route-2 |
+| netlist against RTL | equivalent | partition: the routed netlist carries the request credit count of an earlier synthesis (four, not six), so request_credits[1] differs and the workload and virus runs on the final netlist reach 3.19 nodes per cycle; a functional ECO is written | partition-route-2 (sign-off) |
+| flat timing | sign-off | not run: the top is not routed | |
 
 ## Status
 
-Closed: the specification, interface and design review documents; the full RTL at its planned structure (LANES = 4); the reference model and the exact double-precision traversal; the twelve-run testbench, every run passing, with 100% line and 99.4% branch coverage and the mutation bars met; the three protocol models, including the reset handshake, which now holds at any clock ratio; constraints for both levels and both modes; both levels placed within the stage's slack target on designed floorplans, with the top's placed floorplan routed globally without overflow; the partition's clock tree with hold closed on placement estimates; the scan chains of both levels, the partition's shifted at netlist level; the four-state run; the project's own checks, each with its fault case; the hand-off view writer and `make signoff`; a scripted ECO stage.
+The RTL is frozen at commit 6811a50 (see the specification, section RTL freeze): from there on, a change to `rtl/` names in its commit the report, review finding or failing test that calls for it.
+
+Closed: the specification, interface and design review documents; the full RTL at its planned structure (LANES = 4); the reference model and the exact double-precision traversal; the twelve-run testbench, every run passing, with 100% line and 99.4% branch coverage and the top's mutation bars met; the three protocol models; constraints for both levels and both modes; both levels placed within the stage's slack target; the scan chains of both levels, the partition's shifted at netlist level; the four-state run; the project's own checks, each with its fault case; the hand-off view writer and `make signoff`; the partition routed (0 router and antenna violations) with its GDS, its hand-off views from the routed database one corner a session, and one whole sign-off run on it, in which DRC, LVS, placement, grid, parasitics, corners, crossings, macros, coverage and the bench pass; the top's global route after its tree without overflow.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The partition is 3.3 times the planned 26,000 cells and over the locked 78,000-cell synthesis bar; the top's own logic is about twice its estimate. The specification gives the sizes of the first synthesis in place of the planned ones.
-- No level has a routed database. The partition's detailed route stalled on M2 (38,606 violations after the first iteration, 21,815 when stopped) and was stopped; global routing now moves a third of M2's wire up, and the route is the next step. The top has been taken through its clock tree (setup -11.8 ps and hold -18.4 ps on placement estimates); its global route after the tree kept 217 overflow after 25 rip-up iterations, so it was not detail-routed.
-- The partition carries about 14,500 hold buffers, because its gated clock branches spread the register arrivals over 109 ps and repair at global route chased the 10 ps margin for 52 minutes. A tighter tree and repair after extraction by the ECO stage are the next steps.
-- Sign-off has not been run whole at either level, so IR drop under the virus load, DRC, LVS, gate-level simulation, power, flat timing across the hierarchy and the two-level IR sum have no figures yet. RTL freeze is not declared.
-- The partition's views for the top come from its clock-tree database until the partition is routed.
-- Two of the 30 drawn mutants survive the bench and have no better test yet: one inverts a constant bit in the stack's reset and clear condition (`rtl/rtu_stack.sv`, line 148), the other bit 2 of partition 3's registered hit update (`rtl/rtu_partition.sv`, line 66).
+- The routed partition was built from a synthesis that still had four request credits, where the RTL has six (the placed database predates the last synthesis, and the clock-tree step was started on it directly). Sign-off's equivalence check finds exactly one register of the synthesised netlist different (`request_credits[1]`, which resets to 0 instead of 1), and the workload and virus runs on the final netlist reach 3.19 nodes per cycle, so power and IR have no figure yet. A one-gate functional patch, with buffers on the four scan outputs, is written as part of the ECO stage (`flow/rtu_partition/eco_patch.tcl`) and was tried on the routed database, but the ECO has not been run to the end.
+- Routed timing of the partition: setup -19.5 ps at SS, hold -9.0 ps at FF and -3.2 ps at TT, one slew 9% over its limit; the ECO stage is to repair them. In the ECO session the slow corner read -216.5 ps over 7,344 endpoints on the same database, which does not agree with sign-off and is being traced before that stage repairs anything.
+- The partition's sign-off also fails on its structure (two tied outputs, the partition field of leaf records, and the reserved bits of the node word left unread, not yet listed as allowed), on its own mutant draw (80% against 85%), and on 141 registers of node setup's split multiply that the RTL check cannot pair.
+- The partition is 3.3 times the planned 26,000 cells and over the locked 78,000-cell synthesis bar; the top's own logic is about twice its estimate.
+- The top has no routed database. Its global route after the tree is clean with the upper layers opened, but its database was built on the partition's clock-tree abstract, which leaves the outer 2.16 um of the partition free where the routed partition has wires, so the top is being placed again on the routed partition's views. The top's tree is long (816 ps mean at SS) and carries 4,800 hold buffers.
+- IR drop under the virus load, flat timing across the hierarchy and the two-level IR sum have no figures yet.
+- Two mutants of the top's draw survive the bench (`rtl/rtu_stack.sv` line 148, `rtl/rtu_partition.sv` line 66); better tests are in progress.
 - The bench reaches odd clock ratios only through `+period_ns` on the core clock; a reset of one domain inside the other's handshake at such ratios is covered by the reset handshake model, not by a bench run.
-- `make ci` took 42 minutes in a clean-clone run on commit 779bda0, over the 20 minutes aimed at, because synthesis and placement of the partition alone take about 30.
+- `make ci` took 51 minutes at the last landing, over the 20 minutes aimed at, because synthesis and placement of the partition alone take about 30.
 
 ## Use
 
