@@ -14,7 +14,7 @@ PARTITION_ECO_FLOW = $(PARTITION_FLOW) FLOW_VARIANT=$(ECO_VARIANT)
 partition-eco: $(ECO_SOURCE) $(ECO_SPEF)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.*
 	$(PARTITION_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE=$(ECO_SOURCE) ECO_SPEF=$(ECO_SPEF) ECO_PATCH=$(ECO_PATCH) ECO_SDC=$(CURDIR)/constraints/rtu_partition/func.sdc
+	  ECO_SOURCE=$(ECO_SOURCE) ECO_SPEF=$(ECO_SPEF) ECO_PATCH=$(ECO_PATCH) ECO_SDC="$(CURDIR)/constraints/rtu_partition/func_scan_off.sdc $(CURDIR)/constraints/rtu_partition/func.sdc"
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(PARTITION_ECO_FLOW) do-6_report do-gds
