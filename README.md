@@ -49,7 +49,7 @@ Closed: the specification, interface and design review documents; the full RTL a
 Open, each listed in `signoff/pending` with its figure:
 
 - The routed partition was built from a synthesis that still had four request credits, where the RTL has six (the placed database predates the last synthesis, and the clock-tree step was started on it directly). Sign-off's equivalence check finds exactly one register of the synthesised netlist different (`request_credits[1]`, which resets to 0 instead of 1), and the workload and virus runs on the final netlist reach 3.19 nodes per cycle, so power and IR have no figure yet. A one-gate functional patch, with buffers on the four scan outputs, is written as part of the ECO stage (`flow/rtu_partition/eco_patch.tcl`) and was tried on the routed database, but the ECO has not been run to the end.
-- Routed timing of the partition: setup -19.5 ps at SS, hold -9.0 ps at FF and -3.2 ps at TT, one slew 9% over its limit; the ECO stage is to repair them. In the ECO session the slow corner read -216.5 ps over 7,344 endpoints on the same database, which does not agree with sign-off and is being traced before that stage repairs anything.
+- Routed timing of the partition: setup -19.5 ps at SS, hold -9.0 ps at FF and -3.2 ps at TT, one slew 9% over its limit; the ECO stage is to repair them. A first ECO session read -216.5 ps at SS on the same database: the paths were scan_en's routed fan-out to the clock gates, which functional sign-off holds by case analysis, so the stage now reads the scan-off constraints first, as sign-off does, and has not been run since.
 - The partition's sign-off also fails on its structure (two tied outputs, the partition field of leaf records, and the reserved bits of the node word left unread, not yet listed as allowed), on its own mutant draw (80% against 85%), and on 141 registers of node setup's split multiply that the RTL check cannot pair.
 - The partition is 3.3 times the planned 26,000 cells and over the locked 78,000-cell synthesis bar; the top's own logic is about twice its estimate.
 - The top has no routed database. Its global route after the tree is clean with the upper layers opened, but its database was built on the partition's clock-tree abstract, which leaves the outer 2.16 um of the partition free where the routed partition has wires, so the top is being placed again on the routed partition's views. The top's tree is long (816 ps mean at SS) and carries 4,800 hold buffers.
