@@ -10,7 +10,7 @@ The picture is the top after placement (run top-place-5), drawn by `scripts/layo
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each; bench figures are from `signoff run --only lock,design,bench` and `--only mutants` in a clean-clone run of `make ci` on commit 2e8c9c5, and coverage from `--only coverage` on the same RTL. The partition's routed figures come from one whole `signoff run signoff/rtu_partition.toml` on the database of run partition-route-2 (flow of commit d62108b). Nothing is signed off: that run is not PASS, and the top has no routed database.
+Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each; bench figures are from `signoff run --only lock,design,bench` and `--only mutants` in a clean-clone run of `make ci` on commit 2e8c9c5, and coverage from `--only coverage` on the same RTL. The partition's routed figures come from one whole `signoff run signoff/rtu_partition.toml` on the database of run partition-route-2 (flow of commit d62108b). Nothing is signed off: that run ended SIGNOFF FAIL, and a second whole run with `--record` (row in `runs/signoff.csv`), with the pending list and the structure entries in place, ended SIGNOFF OPEN with 18 groups passing; the top has no routed database.
 
 | target | specification | measured | run |
 |---|---|---|---|
