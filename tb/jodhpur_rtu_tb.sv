@@ -1649,6 +1649,8 @@ module jodhpur_rtu_tb;
       fail("the any_hit ray did not end on its update");
     end
 
+    t_max_limits();
+
     // updates and terminations in random traffic
     shader_updates = 1'b1;
     update_percent = 60;
@@ -1657,6 +1659,49 @@ module jodhpur_rtu_tb;
     exact_enabled = 1'b1;
     new_scene(random_shape(), 1'b1);
     stream_rays(150, 128, 20, 0);
+  endtask
+
+  // Updates at the ends of the FP32 range, once in each partition. A NaN with the sign set reads
+  // as +inf and leaves the ray running, then -inf ends it at its next node. Both differ from an
+  // infinity in one low fraction bit.
+  task automatic t_max_limits();
+    ray_tracker tracker;
+    logic [7:0] tag;
+    logic [3:0] reached;
+    int records;
+
+    send_config(line_loop(35'h6_8000_0000), 1'b0);
+    reached = '0;
+    for (int copy = 0; copy < 4; copy++) begin
+      tag = 8'(take_tag());
+      void'(send_ray(ray_word(fp32_triple(0.0, 0.5, 0.5), fp32_triple(1.0, 1048576.0, 1048576.0), FP32_POS_INF, tag,
+                              1'b0, '0)));
+      wait_open(tag);
+      tracker = rays[tag];
+      wait_records(tracker, 4);
+      send_update(tracker, 32'hff800002, 1'b0);
+      cycles(UPDATE_BOUND_CYCLES + 50);
+      records = tracker.record_cycles.size();
+      wait_records(tracker, records + 4);
+      if (tracker.finished) begin
+        fail($sformatf("t_max limits: ray tag %0d ended on a NaN update", tag));
+      end
+      send_update(tracker, 32'hff800000, 1'b0);
+      wait_finished(tracker);
+      if (tracker.done[LEAF_STATUS_LSB +: 2] != STATUS_COMPLETE) begin
+        fail($sformatf("t_max limits: ray tag %0d ended with status %0d", tag, tracker.done[LEAF_STATUS_LSB +: 2]));
+      end
+      reached[tracker.slot / 32] = 1'b1;
+    end
+    if (reached != 4'hf) begin
+      fail($sformatf("t_max limits: the rays reached partitions %b only", reached));
+    end
+    drain(hang_cycles);
+  endtask
+
+  task automatic test_t_max_limits();
+    exact_enabled = 1'b0;
+    t_max_limits();
   endtask
 
   // Runs 128 rays that never finish on their own for `length` cycles from the first ray
@@ -1743,6 +1788,7 @@ module jodhpur_rtu_tb;
       "overflow": test_overflow();
       "backpressure": test_backpressure();
       "hit_race": test_hit_race();
+      "t_max_limits": test_t_max_limits();
       "workload": steady_rate(1'b0, "nodes_per_cycle");
       "virus": steady_rate(1'b1, "virus_nodes_per_cycle");
       default: fail($sformatf("no test named %s", test_name));

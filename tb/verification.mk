@@ -6,7 +6,7 @@ DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$
 BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(TOP_DESIGN)'))['bench']['files']))")
 CELL_MODELS := tb/macros/*.sv tb/cells/asap7_clock_gates.v
 
-.PHONY: xcheck xcheck-fault scan-shift scan-shift-fault
+.PHONY: xcheck xcheck-fault scan-shift scan-shift-fault equivalence equivalence-fault
 
 # four-state run
 XCHECK := $(VERIFICATION)/xcheck
@@ -75,3 +75,41 @@ scan-shift-fault: scan-shift
 	grep -qx "SCAN SHIFT FAIL: 1 of [0-9]* chains" $(SCAN_FAULT)/shift.log
 	grep -q "^SCAN chain $(SCAN_FAULT_CHAIN): length [0-9]*, [1-9]" $(SCAN_FAULT)/shift.log
 	@echo "scan shift fails on a tied scan input, as it must"
+
+# The stack's top pointer reset to 2'b10 in slot 29 only turns that slot's ring, so the copy
+# must prove equivalent to the design. The solver answers the base and the step, both unsat.
+EQUIVALENCE := $(VERIFICATION)/equivalence
+STACK_FILES := rtl/rtu_pkg.sv rtl/rtu_stack.sv rtl/rtu_stack_ram.sv rtl/rtu_clock_gate.sv tb/macros/fakeregfile_128x64.sv
+STACK_MUTANT = sed -e 's/^module rtu_stack$$/module rtu_stack_mutant/' -e "s/^\( *\)$(1)\[s\] <= $(2);/\1$(1)[s] <= (s == 29) ? $(3) : $(2);/" \
+  rtl/rtu_stack.sv > $(4)/rtu_stack_mutant.sv && test $$(grep -c "(s == 29) ? $(3) : $(2);" $(4)/rtu_stack_mutant.sv) -eq 1
+STACK_PROOF = yosys -q -l $(1)/model.log -p "read_verilog tb/cells/asap7_clock_gates.v; \
+  read_slang $(STACK_FILES) $(1)/rtu_stack_mutant.sv tests/equivalence/rtu_stack_top_miter.sv --top rtu_stack_top_miter; \
+  script tests/equivalence/rtu_stack_top.ys; write_smt2 -wires $(1)/model.smt2" && \
+  { echo "(set-logic QF_AUFBV)"; cat $(1)/model.smt2 tests/equivalence/rtu_stack_top_query.smt2; } > $(1)/proof.smt2 && \
+  timeout 3600 z3 $(1)/proof.smt2 > $(1)/proof.out 2>&1; cat $(1)/proof.out
+
+equivalence:
+	rm -rf $(EQUIVALENCE)
+	mkdir -p $(EQUIVALENCE)
+	grep -v "^ *assert property" rtl/rtu_ray_control.sv > $(EQUIVALENCE)/rtu_ray_control.sv
+	yosys -q -l $(EQUIVALENCE)/control.log -p "read_verilog tb/cells/asap7_clock_gates.v; \
+	  read_slang rtl/rtu_pkg.sv rtl/rtu_fp_pkg.sv rtl/rtu_clock_gate.sv $(EQUIVALENCE)/rtu_ray_control.sv --top rtu_ray_control; \
+	  proc; flatten; opt_clean; formalff -declockgate; opt_clean; select -assert-none t:\$$dlatch; \
+	  sat -seq 1 -set stack_empty 1 -prove stack_pop 0 -verify"
+	grep -q "SUCCESS!" $(EQUIVALENCE)/control.log
+	@echo "ray control never pops an empty stack"
+	$(call STACK_MUTANT,top,2'd0,2'd2,$(EQUIVALENCE))
+	$(call STACK_PROOF,$(EQUIVALENCE))
+	test "$$(cat $(EQUIVALENCE)/proof.out)" = "$$(printf 'unsat\nunsat')"
+	@echo "stack top pointer reset to 2'b10 in slot 29: equivalent"
+
+# the count of slot 29 reset to 1 instead: the proof must fail
+EQUIVALENCE_FAULT := $(EQUIVALENCE)/fault
+equivalence-fault:
+	rm -rf $(EQUIVALENCE_FAULT)
+	mkdir -p $(EQUIVALENCE_FAULT)
+	$(call STACK_MUTANT,count,3'd0,3'd1,$(EQUIVALENCE_FAULT))
+	-$(call STACK_PROOF,$(EQUIVALENCE_FAULT))
+	test "$$(cat $(EQUIVALENCE_FAULT)/proof.out)" != "$$(printf 'unsat\nunsat')"
+	grep -qx "sat" $(EQUIVALENCE_FAULT)/proof.out
+	@echo "stack count reset to 1 in slot 29: the proof fails, as it must"

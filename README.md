@@ -54,7 +54,7 @@ Open, each listed in `signoff/pending` with its figure:
 - The partition is 3.3 times the planned 26,000 cells and over the locked 78,000-cell synthesis bar; the top's own logic is about twice its estimate.
 - The top has no routed database. Its global route after the tree is clean with the upper layers opened, but its database was built on the partition's clock-tree abstract, which leaves the outer 2.16 um of the partition free where the routed partition has wires, so the top is being placed again on the routed partition's views. The top's tree is long (816 ps mean at SS) and carries 4,800 hold buffers.
 - IR drop under the virus load, flat timing across the hierarchy and the two-level IR sum have no figures yet.
-- Two mutants of the top's draw survive the bench (`rtl/rtu_stack.sv` line 148, `rtl/rtu_partition.sv` line 66); better tests are in progress.
+- The two survivors of the top's draw are answered but the draw has not been run again: bit 2 of partition 3's hit update (`rtl/rtu_partition.sv`, line 66) fails the new t_max limits case in the hit_race run, and the stack pointer's reset value (`rtl/rtu_stack.sv`, line 148) is proved equivalent by `make -f tb/verification.mk equivalence` (z3 induction on a miter, functional mode, no pop on an empty stack, the latter proved on ray control), which gives sat on a non-equivalent fault case.
 - The bench reaches odd clock ratios only through `+period_ns` on the core clock; a reset of one domain inside the other's handshake at such ratios is covered by the reset handshake model, not by a bench run.
 - `make ci` took 51 minutes at the last landing, over the 20 minutes aimed at, because synthesis and placement of the partition alone take about 30.
 
