@@ -9,6 +9,8 @@ PARTITION_CONFIG := $(CURDIR)/flow/rtu_partition/config.mk
 PARTITION_RESULTS := $(BUILD)/results/asap7/rtu_partition/base
 PARTITION_REPORTS := $(BUILD)/reports/asap7/rtu_partition/base
 PARTITION_LOGS := $(BUILD)/logs/asap7/rtu_partition/base
+# the hand-off set: the routed partition after its ECO stage (flow/eco.mk)
+PARTITION_FINAL := $(BUILD)/results/asap7/rtu_partition/eco
 
 # the platform assigns DONT_USE_CELLS outright, so the list is passed on the command line
 # DFFHQx4 has no scan twin, so it is barred and the DFFHQN flops that remain are swapped for SDFH.
@@ -42,18 +44,18 @@ partition-final: partition-route
 # hand-off views of the routed partition, one corner a session, without the driving cell
 VIEW_CORNERS := slow fast typical
 VIEW_SOURCE ?= 6_final
-PARTITION_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl \
+PARTITION_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(PARTITION_FLOW) $(2) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl \
 	  CORNERS=$(corner) VIEW_SOURCE=$(1) VIEW_SDC=$(CURDIR)/constraints/rtu_partition/views.sdc \
 	  RUN_LOG_NAME_STEM=views_$(corner) &&) \
-	  for corner in $(VIEW_CORNERS); do test -s $(PARTITION_RESULTS)/rtu_partition_$$corner.lib || exit 1; done && \
-	  test -s $(PARTITION_RESULTS)/rtu_partition.lef
+	  for corner in $(VIEW_CORNERS); do test -s $(3)/rtu_partition_$$corner.lib || exit 1; done && \
+	  test -s $(3)/rtu_partition.lef
 
-partition-views: partition-final
-	$(call PARTITION_VIEWS,6_final)
+partition-views: partition-eco
+	$(call PARTITION_VIEWS,6_final,FLOW_VARIANT=eco,$(PARTITION_FINAL))
 
 # views for the top, one corner a session: with both loaded, the fast view takes the slow clock-to-output
 partition-abstract: partition-cts
-	$(call PARTITION_VIEWS,4_cts)
+	$(call PARTITION_VIEWS,4_cts,,$(PARTITION_RESULTS))
 
 partition-image: partition-place
 	IMAGE_ODB=$(PARTITION_RESULTS)/3_4_place_resized.odb IMAGE_FILE=$(PARTITION_REPORTS)/placed.png \
@@ -96,10 +98,10 @@ signoff-top: top-final
 
 signoff: signoff-partition
 	$(MAKE) signoff-top
-	$(MAKE) scan-shift SCAN_DATABASE=$(PARTITION_RESULTS)/6_final.odb
-	$(MAKE) checks FLOORPLAN_TOP_ODB=$(TOP_RESULTS)/6_final.odb FLOORPLAN_PARTITION_ODB=$(PARTITION_RESULTS)/6_final.odb \
-	  VT_PARTITION_ODB=$(PARTITION_RESULTS)/6_final.odb VT_TOP_ODB=$(TOP_RESULTS)/6_final.odb FLAT_PARASITICS=spef \
-	  CLOCK_PARTITION_ODB=$(PARTITION_RESULTS)/6_final.odb CLOCK_PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef \
+	$(MAKE) scan-shift SCAN_DATABASE=$(PARTITION_FINAL)/6_final.odb
+	$(MAKE) checks FLOORPLAN_TOP_ODB=$(TOP_RESULTS)/6_final.odb FLOORPLAN_PARTITION_ODB=$(PARTITION_FINAL)/6_final.odb \
+	  VT_PARTITION_ODB=$(PARTITION_FINAL)/6_final.odb VT_TOP_ODB=$(TOP_RESULTS)/6_final.odb FLAT_PARASITICS=spef \
+	  CLOCK_PARTITION_ODB=$(PARTITION_FINAL)/6_final.odb CLOCK_PARTITION_SPEF=$(PARTITION_FINAL)/6_final.spef \
 	  CLOCK_TOP_ODB=$(TOP_RESULTS)/6_final.odb CLOCK_TOP_SPEF=$(TOP_RESULTS)/6_final.spef
 
 # protocol models

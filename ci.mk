@@ -28,19 +28,24 @@ ci-bench:
 ci-mutants: ci-bench
 	signoff run signoff/jodhpur_rtu.toml --only mutants -j 6 --out $(SIGNOFF_RUNS)/ci_mutants
 
-# the top is synthesised against the placed partition's abstract, one corner a session
+# the top is synthesised against the placed partition's abstract, one corner a session, in place of the
+# routed partition's hand-off views
+CI_PARTITION_VIEWS = PARTITION_LEF=$(PARTITION_RESULTS)/rtu_partition.lef \
+  PARTITION_SLOW_LIB=$(PARTITION_RESULTS)/rtu_partition_slow.lib PARTITION_FAST_LIB=$(PARTITION_RESULTS)/rtu_partition_fast.lib
+
 ci-partition-placed: partition-place
 	$(PARTITION_FLOW) place
 
 ci-partition-abstract: ci-partition-placed
-	$(call PARTITION_VIEWS,3_place)
+	$(call PARTITION_VIEWS,3_place,,$(PARTITION_RESULTS))
 
 ci-top-synth: ci-partition-abstract
-	$(MAKE) top-synth
+	$(MAKE) top-synth $(CI_PARTITION_VIEWS)
 
 ci-early: ci-flow ci-partition-placed ci-top-synth
 	signoff run signoff/rtu_partition.toml --early $(PARTITION_RESULTS)/3_place.odb --out $(SIGNOFF_RUNS)/ci_partition_early
-	signoff run signoff/jodhpur_rtu.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_RUNS)/ci_top_early
+	signoff run signoff/jodhpur_rtu.toml -D partition_views=build/flow/results/asap7/rtu_partition/base \
+	  --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_RUNS)/ci_top_early
 
 # the log check must fail on a folder without the flow's logs and reports
 check-flow-logs-fault:

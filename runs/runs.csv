@@ -14,3 +14,6 @@ top-cts-1,jodhpur_rtu,2e8c9c5,clock tree and global route after the tree (no det
 partition-route-2,rtu_partition,d62108b,"routed, finished, GDS and views; whole sign-off run",-19.5 (sign-off),-853.1 (sign-off),-3.2 TT / -9.0 FF (sign-off),0,"0 router violations; sign-off DRC PASS",not recorded,not recorded,not recorded
 top-route-1,jodhpur_rtu,d62108b,global route after the tree; detailed route stopped after its first pass,not recorded,not recorded,not recorded,0 after 6 iterations,"23,655 router violations after the first pass (stopped)",not recorded,not recorded,not recorded
 top-place-9,jodhpur_rtu,d62108b,placement (ideal clocks) on the routed partition's views,37.8,0.0,12.8 / -5.6,not run,not run,6246.3,39936,81.1
+top-cts-2,jodhpur_rtu,e0e4bb3,"clock tree, repair and own hold pass (continued to a 5 ps target)",-5.47 (placement estimates),not recorded,+7.06 / +4.93 (placement estimates),not run,not run,not recorded,not recorded,not recorded
+top-route-2,jodhpur_rtu,e0e4bb3,"global route with its repair; detailed route not run",+0.7 (global route),0.0 (global route),+16.5 / -2.6 (global route),0,not run,not recorded,not recorded,not recorded
+partition-eco-2,rtu_partition,e0e4bb3,"ECO at 10 ps hold margin: router stopped on DRT-1231 after 151 minutes, retry stopped",+0.1 (estimate after repair),0.0 (estimate),+18.1 / +10.0 (estimate),not run,"863 router violations when stopped",not recorded,not recorded,not recorded

@@ -4,6 +4,7 @@ CHECKS := $(CURDIR)/build/checks
 CHECKS_FAULT := $(CHECKS)/fault
 CHECKS_PARTITION_RESULTS ?= $(CURDIR)/build/flow/results/asap7/rtu_partition/base
 CHECKS_TOP_RESULTS ?= $(CURDIR)/build/flow_top/results/asap7/jodhpur_rtu/base
+CHECKS_PARTITION_FINAL ?= $(CURDIR)/build/flow/results/asap7/rtu_partition/eco
 CHECK_OPENROAD = openroad -exit -no_init -no_splash
 
 .PHONY: checks check-top-floorplan check-top-floorplan-fault check-vt-share check-vt-share-partition \
@@ -80,7 +81,7 @@ clock-report-top-%:
 	mkdir -p $(CHECKS)
 	CHECK_ODB=$(CLOCK_TOP_ODB) CHECK_CORNER=$* CHECK_SPEF="$(CLOCK_TOP_SPEF)" FLOW_HOME=$(FLOW_HOME) \
 	  CHECK_SDC=$(CURDIR)/constraints/jodhpur_rtu/func.sdc \
-	  CHECK_BLOCK_LIBS=$(CHECKS_PARTITION_RESULTS)/rtu_partition_$*.lib \
+	  CHECK_BLOCK_LIBS=$(CHECKS_PARTITION_FINAL)/rtu_partition_$*.lib \
 	  CHECK_REPORT=$(CHECKS)/clock_jodhpur_rtu_$*.rpt $(CHECK_OPENROAD) scripts/clock_report.tcl
 
 # a database from before the tree must fail the report
@@ -100,9 +101,9 @@ clock-report-fault:
 FLAT_PARASITICS ?= none
 FLAT_STAGE = $(if $(filter spef,$(FLAT_PARASITICS)),6_final,3_place)
 FLAT_TOP_ODB ?= $(CHECKS_TOP_RESULTS)/$(FLAT_STAGE).odb
-FLAT_PARTITION_ODB ?= $(CHECKS_PARTITION_RESULTS)/$(FLAT_STAGE).odb
+FLAT_PARTITION_ODB ?= $(if $(filter spef,$(FLAT_PARASITICS)),$(CHECKS_PARTITION_FINAL),$(CHECKS_PARTITION_RESULTS))/$(FLAT_STAGE).odb
 FLAT_TOP_SPEF ?= $(CHECKS_TOP_RESULTS)/6_final.spef
-FLAT_PARTITION_SPEF ?= $(CHECKS_PARTITION_RESULTS)/6_final.spef
+FLAT_PARTITION_SPEF ?= $(CHECKS_PARTITION_FINAL)/6_final.spef
 FLAT_PATHS ?= 5
 FLAT := $(CHECKS)/flat
 FLAT_RUN = FLAT_TOP_NETLIST=$(FLAT)/jodhpur_rtu.v FLAT_PARTITION_NETLIST=$(FLAT)/rtu_partition.v \

@@ -1,6 +1,10 @@
-include = "signoff/jodhpur_rtu.limits.toml"
+include = ["signoff/jodhpur_rtu.limits.toml", "flow/jodhpur_rtu/power_sources.toml"]
 design = "designs/jodhpur_rtu.json"
 patience = 4
+
+# the partition's hand-off views: the routed partition after its ECO stage
+[vars]
+partition_views = "build/flow/results/asap7/rtu_partition/eco"
 
 # the virus run's steady window, as the run prints it
 [power]
@@ -42,9 +46,9 @@ load_ff = 5
 # hardened partition, placed four times
 [[macro]]
 name = "rtu_partition"
-lef = "build/flow/results/asap7/rtu_partition/base/rtu_partition.lef"
-gds = "build/flow/results/asap7/rtu_partition/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/rtu_partition/base/rtu_partition_slow.lib", fast = "build/flow/results/asap7/rtu_partition/base/rtu_partition_fast.lib", typical = "build/flow/results/asap7/rtu_partition/base/rtu_partition_typical.lib" }
+lef = "$partition_views/rtu_partition.lef"
+gds = "$partition_views/6_final.gds"
+lib = { slow = "$partition_views/rtu_partition_slow.lib", fast = "$partition_views/rtu_partition_fast.lib", typical = "$partition_views/rtu_partition_typical.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"

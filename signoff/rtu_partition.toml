@@ -9,8 +9,8 @@ to_ns = "virus_window_end_ns"
 
 [files]
 synth = "build/flow/results/asap7/rtu_partition/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/rtu_partition/base/6_final.odb"
-gds = "build/flow/results/asap7/rtu_partition/base/6_final.gds"
+odb = "build/flow/results/asap7/rtu_partition/eco/6_final.odb"
+gds = "build/flow/results/asap7/rtu_partition/eco/6_final.gds"
 
 [[mode]]
 name = "func"

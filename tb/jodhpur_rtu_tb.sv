@@ -1108,6 +1108,9 @@ module jodhpur_rtu_tb;
       expect_ray("infinite scale", tag, 1, 1, STATUS_COMPLETE);
     end
 
+    region = region + 35'h1000;
+    tied_rounding(region);
+
     // a two-sibling entry above a one-sibling entry, in a late slot
     region = region + 35'h1000;
     stack_in_slot_27(region);
@@ -1152,6 +1155,27 @@ module jodhpur_rtu_tb;
       new_scene(shape, 1'b1);
       stream_rays(60, 64, 5, 10);
     end
+  endtask
+
+  // Both children of the root enter at 1 + 2^-15, and each child node holds a leaf whose exit
+  // lies within one ulp of that enter. In the first the exit 1 + 2^-20 is inexact and must be
+  // rounded up to the enter, so the leaf hits. In the second the far plane has code 0 on an
+  // offset of exactly 1.0, so its product must add nothing and the leaf misses.
+  task automatic tied_rounding(logic [34:0] region);
+    scene_nodes[region] = node_word(fp32_triple(0.000030517578125, 0.0, 0.0), {8'd127, 8'd127, 8'd123},
+                                    children(child_field(2'd0, 16, 255, 1'b0), child_field(2'd0, 16, 255, 1'b0),
+                                    EMPTY_CHILD, EMPTY_CHILD), region + 35'd16, '0);
+    scene_nodes[region + 35'd16] = node_word(fp32_triple(0.00000095367431640625, 0.0, 0.0), {8'd127, 8'd127, 8'd123},
+                                             children(EMPTY_CHILD, EMPTY_CHILD, EMPTY_CHILD,
+                                             child_field(2'd0, 0, 16, 1'b1)), region + 35'd32, '0);
+    scene_nodes[region + 35'd17] = node_word(fp32_triple(1.0, 0.0, 0.0), {8'd127, 8'd127, 8'd123},
+                                             children(EMPTY_CHILD, EMPTY_CHILD, child_field(2'd0, 0, 0, 1'b1),
+                                             EMPTY_CHILD), region + 35'd48, '0);
+    partition_cases("tied rounding", region, builder.line_ray(8'd0, 100.0), 1, 3, STATUS_COMPLETE);
+  endtask
+
+  task automatic test_tied_rounding();
+    tied_rounding(35'h2_8000_0000);
   endtask
 
   task automatic test_random();
@@ -1789,6 +1813,7 @@ module jodhpur_rtu_tb;
       "backpressure": test_backpressure();
       "hit_race": test_hit_race();
       "t_max_limits": test_t_max_limits();
+      "tied_rounding": test_tied_rounding();
       "workload": steady_rate(1'b0, "nodes_per_cycle");
       "virus": steady_rate(1'b1, "virus_nodes_per_cycle");
       default: fail($sformatf("no test named %s", test_name));

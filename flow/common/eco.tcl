@@ -125,6 +125,8 @@ if {[env_var_exists_and_non_empty ECO_PATCH]} {
   global_connect
   eco_report patched
 }
+# slew and capacitance misses left by routing
+repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 

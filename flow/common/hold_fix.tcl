@@ -1,7 +1,7 @@
 # hold misses that repair_timing leaves
 # repair_timing stops on some endpoints with setup slack to spare (RSZ-0064), mostly scan inputs and
 # register file data pins. Each round puts one buffer in front of every such pin whose setup slack
-# can pay for it, then times again.
+# can pay for it, then times again, until every such pin reaches the target slack.
 proc hold_fix_candidates {} {
   set pins [all_registers -data_pins]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -17,13 +17,13 @@ proc hold_fix_candidates {} {
   return $pins
 }
 
-proc hold_fix {rounds buffer {setup_reserve 60}} {
+proc hold_fix {rounds buffer {setup_reserve 60} {target 0.0}} {
   set candidates [hold_fix_candidates]
   for {set round 1} {$round <= $rounds} {incr round} {
     set pins {}
     foreach pin $candidates {
       set hold [get_property $pin slack_min]
-      if {$hold ne "" && $hold < 0.0 && [get_property $pin slack_max] > $setup_reserve} {
+      if {$hold ne "" && $hold < $target && [get_property $pin slack_max] > $setup_reserve} {
         lappend pins $pin
       }
     }

@@ -33,15 +33,16 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 
-# the partitions are hard macros here, known only by their abstract and timing views
-PARTITION_LEF ?= $(PROJECT_ROOT)/build/flow/results/asap7/rtu_partition/base/rtu_partition.lef
-PARTITION_SLOW_LIB ?= $(PROJECT_ROOT)/build/flow/results/asap7/rtu_partition/base/rtu_partition_slow.lib
-PARTITION_FAST_LIB ?= $(PROJECT_ROOT)/build/flow/results/asap7/rtu_partition/base/rtu_partition_fast.lib
+# the partitions are hard macros here, known only by their abstract and timing views, from the routed
+# partition after its ECO stage
+PARTITION_LEF ?= $(PROJECT_ROOT)/build/flow/results/asap7/rtu_partition/eco/rtu_partition.lef
+PARTITION_SLOW_LIB ?= $(PROJECT_ROOT)/build/flow/results/asap7/rtu_partition/eco/rtu_partition_slow.lib
+PARTITION_FAST_LIB ?= $(PROJECT_ROOT)/build/flow/results/asap7/rtu_partition/eco/rtu_partition_fast.lib
 
 SRAM_LEFS = $(KIT_MACROS)/lef/fakeram7_64x256.lef $(KIT_MACROS)/lef/fakeram7_64x28.lef
 SRAM_LIBS = $(KIT_MACROS)/lib/NLDM/fakeram7_64x256.lib $(KIT_MACROS)/lib/NLDM/fakeram7_64x28.lib
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(PARTITION_LEF)
-PARTITION_GDS ?= $(PROJECT_ROOT)/build/flow/results/asap7/rtu_partition/base/6_final.gds
+PARTITION_GDS ?= $(PROJECT_ROOT)/build/flow/results/asap7/rtu_partition/eco/6_final.gds
 export ADDITIONAL_GDS = $(PARTITION_GDS)
 # the kit's SRAMs and register files have no layout
 export GDS_ALLOW_EMPTY = fake.*
@@ -93,9 +94,9 @@ export HOLD_SLACK_MARGIN = 10
 
 # global route
 # congestion is allowed through so that the overflow and its map are recorded rather than lost in a failed run.
-# Repair on global-route parasitics is left to an ECO on the routed database: on the partition it chased the
-# hold margin for 52 minutes and 4,600 buffers.
+# The stock repair on global-route parasitics is left out: on the partition it chased the hold margin for
+# 52 minutes and 4,600 buffers. The hook repairs setup, and hold with the own pass.
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/congestion.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl

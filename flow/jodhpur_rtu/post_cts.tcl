@@ -11,6 +11,9 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 repair_timing_helper
-hold_fix 6 $::env(HOLD_BUF_CELL)
+# Scan neighbours on gated branches of the tree differ by up to 125 ps at FF, and each round adds about
+# 10 ps. Six rounds left 45 shift paths short by up to 27.5 ps (run top-cts-2). The 5 ps target
+# covers the step from placement estimates to the global route.
+hold_fix 12 $::env(HOLD_BUF_CELL) 60 5.0
 detailed_placement
 check_placement -verbose

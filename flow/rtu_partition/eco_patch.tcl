@@ -19,44 +19,49 @@ foreach iterm [$data getITerms] {
     set gate [$iterm getInst]
   }
 }
-if {$gate eq "" || [[$gate getMaster] getName] ne "OA21x2_ASAP7_75t_L"} {
-  error "eco patch: request_credits\[1\] is not fed by the expected OA21 gate"
+# A netlist synthesised at six credits needs no patch: there the flop is not fed by this gate, and
+# sign-off's equivalence check judges the result either way.
+set stale [expr {$gate ne "" && [[$gate getMaster] getName] eq "OA21x2_ASAP7_75t_L"}]
+if {!$stale} {
+  utl::report "eco patch: request_credits\[1\] is not fed by the four-credit OA21 gate, left as it is"
 }
 
-# active-high reset: the input of the inverter that makes reset_n
-set net [[$gate findITerm B] getNet]
-set inversions 0
-while {$inversions == 0} {
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+if {$stale} {
+  # active-high reset: the input of the inverter that makes reset_n
+  set net [[$gate findITerm B] getNet]
+  set inversions 0
+  while {$inversions == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
+    if {$driver eq ""} {
+      error "eco patch: reset_n has no driver cell"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match INV* $master]} {
+      set inversions 1
+    } elseif {![string match BUF* $master]} {
+      error "eco patch: reset_n comes from $master, not a buffer or inverter"
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  if {$driver eq ""} {
-    error "eco patch: reset_n has no driver cell"
-  }
-  set master [[$driver getMaster] getName]
-  if {[string match INV* $master]} {
-    set inversions 1
-  } elseif {![string match BUF* $master]} {
-    error "eco patch: reset_n comes from $master, not a buffer or inverter"
-  }
-  set net [[$driver findITerm A] getNet]
-}
-set reset $net
+  set reset $net
 
-set or3 [odb::dbInst_create $block [[ord::get_db] findMaster OR3x1_ASAP7_75t_L] eco_request_credits_reset]
-$or3 setLocation {*}[$gate getLocation]
-$or3 setPlacementStatus PLACED
-set first [[$gate findITerm A1] getNet]
-set second [[$gate findITerm A2] getNet]
-odb::dbInst_destroy $gate
-[$or3 findITerm A] connect $first
-[$or3 findITerm B] connect $second
-[$or3 findITerm C] connect $reset
-[$or3 findITerm Y] connect $data
-utl::report "eco patch: request_credits\[1\] resets to 1 from [$reset getName]"
+  set or3 [odb::dbInst_create $block [[ord::get_db] findMaster OR3x1_ASAP7_75t_L] eco_request_credits_reset]
+  $or3 setLocation {*}[$gate getLocation]
+  $or3 setPlacementStatus PLACED
+  set first [[$gate findITerm A1] getNet]
+  set second [[$gate findITerm A2] getNet]
+  odb::dbInst_destroy $gate
+  [$or3 findITerm A] connect $first
+  [$or3 findITerm B] connect $second
+  [$or3 findITerm C] connect $reset
+  [$or3 findITerm Y] connect $data
+  utl::report "eco patch: request_credits\[1\] resets to 1 from [$reset getName]"
+}
 
 # scan outputs through a buffer
 # The chains end on a flop's output pin wired straight to the port.

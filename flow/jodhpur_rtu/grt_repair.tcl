@@ -1,0 +1,28 @@
+source $::env(TOP_FLOW_DIR)/congestion.tcl
+source $::env(COMMON_FLOW)/hold_fix.tcl
+
+# repair on global-route parasitics
+# The routed clock wires read slower than the placement estimate on M5, and the tree's skew moves with
+# them: after the route of run top-route-2, setup was -83.5 ps at SS (16 endpoints) and hold -38.5 ps at
+# FF (474 scan inputs). Setup goes to repair_timing and hold to the own pass, which is far quicker on
+# this many scan inputs. The pass estimates nets from placement after each round, which would replace
+# the global route's parasitics, so for its call that estimate is left out.
+log_cmd global_route -start_incremental
+repair_timing_helper -setup
+rename estimate_parasitics grt_estimate_parasitics
+proc estimate_parasitics {args} {}
+hold_fix 6 $::env(HOLD_BUF_CELL) 60 5.0
+rename estimate_parasitics {}
+rename grt_estimate_parasitics estimate_parasitics
+detailed_placement
+check_placement -verbose
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  utl::report [format "grt repair, %s: setup %.1f ps, hold %.1f ps" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+}
+utl::report "grt repair: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints fail"
+
+# the route stage reads the guides of the repaired route
+write_guides $::env(RESULTS_DIR)/route.guide
