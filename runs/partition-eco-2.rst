@@ -58,4 +58,4 @@ The stage removed that net's wires and started the router again as written, from
 Fix
 ---
 
-The ECO's hold margin is now 3 ps (``ECO_HOLD_MARGIN`` in ``flow/eco.mk``), which covers the 254 endpoints that fail and a few picoseconds of flat timing, with far fewer cells and nets to route. Its result is in run partition-eco-3.
+The ECO's hold margin is now 3 ps (``ECO_HOLD_MARGIN`` in ``flow/eco.mk``), which covers the 254 endpoints that fail and a few picoseconds of flat timing, with far fewer cells and nets to route. At that margin repair added 945 cells (2,099 nets to route), with setup +0.1 ps and hold +3.0 ps on estimates; its detailed route had about 1,190 violations left in its second optimisation pass when the session ended, so it has no routed result.
