@@ -7,9 +7,9 @@ ECO_SOURCE ?= $(PARTITION_RESULTS)/6_final.odb
 ECO_SPEF ?= $(PARTITION_RESULTS)/6_final.spef
 ECO_PATCH ?= $(CURDIR)/flow/rtu_partition/eco_patch.tcl
 # At the flow's 10 ps, hold repair on the routed partition added 4,950 cells, whose 10,338 nets took the
-# router 151 minutes and then stopped it on a pin without access (run partition-eco-2). 3 ps covers the
-# 257 endpoints that sign-off fails and a few picoseconds of flat timing.
-ECO_HOLD_MARGIN ?= 3
+# router 151 minutes and then stopped it on a pin without access (run partition-eco-2). 5 ps covers the
+# endpoints that sign-off fails and the 4 to 6 ps by which hold inside a block reads worse in flat timing.
+ECO_HOLD_MARGIN ?= 5
 ECO_RESULTS = $(BUILD)/results/asap7/rtu_partition/$(ECO_VARIANT)
 PARTITION_ECO_FLOW = $(PARTITION_FLOW) FLOW_VARIANT=$(ECO_VARIANT)
 

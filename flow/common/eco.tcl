@@ -10,18 +10,32 @@ proc eco_report {stage} {
   utl::report "eco $stage: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints fail"
 }
 
-# master, place and nets of every cell, to find what the repair touched
+# master, place and orientation of every cell
 proc eco_cells {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
-    }
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
   return $cells
+}
+
+# the pins of every signal net
+proc eco_net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terms [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
 }
 
 proc eco_unwire {names} {
@@ -117,6 +131,7 @@ eco_report before
 # repair
 remove_fillers
 set before [eco_cells]
+set pins_before [eco_net_pins]
 log_cmd global_route -start_incremental
 
 # functional patch
@@ -172,29 +187,41 @@ if {$failed} {
 }
 check_placement -verbose
 
-# route the change
+# route the change: nets whose pins changed, and every net of a cell that moved or was resized
+# A flop that gets a hold buffer on one input keeps its clock and scan enable wires. Unrouting every net
+# of such a cell took the clock and scan enable nets of 1,011 pins back to the router, which then
+# stopped twice on DRT-1231 at scan enable pins (run partition-route-3).
 set after [eco_cells]
+set pins_after [eco_net_pins]
 set nets {}
 set added 0
 set resized 0
+set moved {}
 dict for {name state} $after {
   if {![dict exists $before $name]} {
     incr added
-    lappend nets {*}[lindex $state 3]
   } elseif {[dict get $before $name] ne $state} {
     if {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
       incr resized
     }
-    lappend nets {*}[lindex $state 3] {*}[lindex [dict get $before $name] 3]
+    lappend moved $name
   }
 }
-dict for {name state} $before {
-  if {![dict exists $after $name]} {
-    lappend nets {*}[lindex $state 3]
+dict for {net terms} $pins_after {
+  if {![dict exists $pins_before $net] || [dict get $pins_before $net] ne $terms} {
+    lappend nets $net
   }
 }
-set nets [lsort -unique [lsearch -all -inline -not -exact $nets ""]]
-utl::report "eco: $added cells added, $resized resized, [expr {[dict size $before] + $added - [dict size $after]}] removed"
+foreach name $moved {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets [$net getName]
+    }
+  }
+}
+set nets [lsort -unique $nets]
+utl::report "eco: $added cells added, $resized resized, [llength $moved] moved or resized, [expr {[dict size $before] + $added - [dict size $after]}] removed"
 utl::report "eco: [eco_unwire $nets] of [llength $nets] changed nets unrouted"
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
