@@ -18,3 +18,6 @@ top-cts-2,jodhpur_rtu,e0e4bb3,"clock tree, repair and own hold pass (continued t
 top-route-2,jodhpur_rtu,e0e4bb3,"global route with its repair; detailed route not run",+0.7 (global route),0.0 (global route),+16.5 / -2.6 (global route),0,not run,not recorded,not recorded,not recorded
 partition-eco-2,rtu_partition,e0e4bb3,"ECO at 10 ps hold margin: router stopped on DRT-1231 after 151 minutes, retry stopped",+0.1 (estimate after repair),0.0 (estimate),+18.1 / +10.0 (estimate),not run,"863 router violations when stopped",not recorded,not recorded,not recorded
 partition-route-3,rtu_partition,06677b2,"rebuilt from sources; routed, finished and GDS; ECO stage stopped in its router (DRT-1231 twice); whole sign-off run on the routed database",-7.4 (sign-off),-18.1 (sign-off),"+7.6 (ECO report) / -5.3 (sign-off)",0,"0 router violations; sign-off DRC PASS",14570.6 (standard cells without fill and taps),"110,912 without fill and taps",not recorded
+partition-eco-5,rtu_partition,f6062f0,"ECO stage at 5 ps hold margin with changed nets found by their pins; router stopped on DRT-1231 three times (about an hour each), fourth try stopped",-2.4 (estimate after repair),-2.4 (estimate),"+9.8 / +5.0 (estimate)",not run,not run,not recorded,"571 cells added",not recorded
+top-cts-3,jodhpur_rtu,f6062f0,"placement on the routed partition's views; clock tree step stopped in hold repair (RSZ-0060 after 8,370 buffers)",+58.3 after placement; +1.1 after the tree (estimate),0.0,"+12.8 / -5.8 after placement; -109.0 FF after the tree's hold repair",not run,not run,6251.5,40005,81.1
+top-cts-4,jodhpur_rtu,f6062f0 with the tree hook's hold left to the own pass,"clock tree, setup repair and own hold pass (12 rounds, 18,659 buffers)",+1.1 (placement estimates),not recorded,"+2.5 before legalisation (placement estimates)",not run,not run,not recorded,not recorded,not recorded

@@ -10,7 +10,9 @@ read_sdc $::env(TOP_SDC_FILE)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-repair_timing_helper
+# Hold is left to the own pass: the resizer's hold repair reached its buffer cap (RSZ-0060) after 8,370
+# buffers with 9,626 endpoints short on the routed partition's views (run top-cts-3).
+repair_timing_helper -setup
 # Scan neighbours on gated branches of the tree differ by up to 125 ps at FF, and each round adds about
 # 10 ps. Six rounds left 45 shift paths short by up to 27.5 ps (run top-cts-2). The 5 ps target
 # covers the step from placement estimates to the global route.

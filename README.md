@@ -10,15 +10,15 @@ The picture is the top after placement (run top-place-5), drawn by `scripts/layo
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each. Bench, coverage and mutant figures are from `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels on commit 06677b2's RTL and bench (the mutant draws on the bench before its write-port race case; a repeat with the case gave the same counts). The partition's routed figures come from one whole `signoff run signoff/rtu_partition.toml -D variant=base` on the database of run partition-route-3 (flow of commit 06677b2, rebuilt from its sources), before the ECO stage, which did not finish. Nothing is signed off: the top has no routed database, and the partition's run left misses in slack, slew, port register skew and IR drop (each now on the pending list) and reported four stale pending rows, since removed; it ended SIGNOFF FAIL, also because `runs/signoff.csv` still holds run partition-route-2's figures (area, wire length, no power), which a run with `--record` has not yet replaced. The top's figures of runs top-cts-2 and top-route-2 come from a database of an earlier session, on the routed partition of run partition-route-2, which is no longer on the machine.
+Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each. Bench, coverage and mutant figures are from `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels on commit 06677b2's RTL and bench (the mutant draws on the bench before its write-port race case; a repeat with the case gave the same counts). The partition's routed figures come from one whole `signoff run signoff/rtu_partition.toml -D variant=base` on the database of run partition-route-3 (flow of commit 06677b2, rebuilt from its sources), before the ECO stage, which did not finish. Nothing is signed off: the top has no routed database, and the partition's run left misses in slack, slew, port register skew and IR drop (each now on the pending list) and reported four stale pending rows, since removed; it ended SIGNOFF FAIL, also because `runs/signoff.csv` still holds run partition-route-2's figures (area, wire length, no power), which a run with `--record` has not yet replaced. The ECO stage was run again on that database with its net selection rewritten (run partition-eco-5, flow of commit f6062f0) and stopped after three router attempts, each ending on DRT-1231. The top was rebuilt on the base variant's views, written from the routed partition one corner a session, through placement (run top-cts-3); its tree step stopped in hold repair. The top's figures of runs top-cts-2 and top-route-2 come from a database of an earlier session, on the routed partition of run partition-route-2, which is no longer on the machine.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS (0.63 V, 100 C) | 1.111 ns | partition: setup WNS -10.4 ps after placement; -48.0 ps at global route before its repair and -19.0 ps after it (functional mode, one clock gate enable class); -7.4 ps routed and extracted (5 endpoints, register file write data) | partition-place-2, partition-route-3 (sign-off) |
-| | | top: setup WNS +37.8 ps after placement on the routed partition's views; -5.5 ps after the tree (placement estimates, two clock gate enables in dispatch); -83.5 ps at global route before its repair and +0.7 ps after it (global-route parasitics) | top-place-9, top-cts-2, top-route-2 |
+| | | top: setup WNS +58.3 ps after placement on run partition-route-3's views (top-cts-3); earlier, +37.8 ps after placement on the routed partition's views; -5.5 ps after the tree (placement estimates, two clock gate enables in dispatch); -83.5 ps at global route before its repair and +0.7 ps after it (global-route parasitics) | top-cts-3, top-place-9, top-cts-2, top-route-2 |
 | placed slack at this stage | within 5% of the period (-56 ps) | met at both levels | partition-place-2, top-place-5 |
 | hold | not negative at any corner | partition 0.0 ps after the tree with 6,585 hold buffers and +1.8 ps at FF at global route with 2,710 more; routed -5.3 ps at FF (38 endpoints) and -1.5 ps at TT (1); top +4.9 ps at FF after the tree with 9,494 hold buffers (placement estimates), -2.6 ps at global route (one scan input, global-route parasitics) after 1,346 more | partition-route-3 (sign-off), top-cts-2, top-route-2 |
-| clock insertion and skew | the top balances each partition's pin against its view | partition registers 307 / 362 / 416 ps at SS (min / mean / max), skew 109 ps; register files 202 to 369 ps (run partition-route-1); routed, 37 of 2,358 port registers up to 61.4 ps from the mean against 55.6 ps | partition-route-1 (`make clock-report`), partition-route-3 (sign-off) |
+| clock insertion and skew | the top balances each partition's pin against its view | partition registers 307 / 362 / 416 ps at SS (min / mean / max), skew 109 ps; register files 202 to 369 ps (run partition-route-1); routed, 37 of 2,358 port registers up to 61.4 ps from the mean against 55.6 ps, all behind one clock gate hung on an early leaf (partition-eco-5) | partition-route-1 (`make clock-report`), partition-route-3 (sign-off) |
 | throughput, workload run | at least 3.96 nodes per cycle | 3.976 | bench (test=workload) |
 | virus run node rate | at least 3.96 nodes per cycle | 3.995 | bench (test=virus) |
 | per-ray loop | at most 12 cycles | 11 cycles, checked by an assertion in every run; 18 cycles a node for a lone ray including the cache | bench (test=directed) |
@@ -35,8 +35,8 @@ Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) wi
 | scan | four chains per partition, four at the top (three core, one fabric) | partition 4 chains of 3,223 to 3,224 flops, shifted at netlist level; top 3 x 2,574 on core_clk and 2,132 on fabric_clk | partition-place-2 (`make scan-shift`), top-place-8 |
 | protocol models | no error | fill protocol, lookup pipeline and reset handshake models pass, each planted fault caught | `make model` |
 | four-state run | no control output unknown after reset | 0 unknowns in 1,252 core and 1,112 fabric samples, as written and in mux form | `make xcheck` |
-| static IR drop at 1.25 times virus power | 3% shared: 0.4% partition, 2.0% top at the virus run's own power | partition 1.17% on VDD and 1.06% on VSS at the virus run's power, local to one ray store register file (average 0.23 mV); top not run | partition-route-3 (sign-off) |
-| routing, DRC, LVS | sign-off | partition: 0 router violations after six passes (1 h 18 min on ten threads), antenna 0, sign-off routing and LVS PASS, sign-off DRC PASS; top: not routed | partition-route-3 |
+| static IR drop at 1.25 times virus power | 3% shared: 0.4% partition, 2.0% top at the virus run's own power | partition 1.17% on VDD and 1.06% on VSS at the virus run's power, local to the ray store register files (average 0.23 mV), whose macro grid gives each file six M5-M6 crossings (partition-eco-5); top not run | partition-route-3 (sign-off) |
+| routing, DRC, LVS | sign-off | partition: 0 router violations after six passes (1 h 18 min on ten threads), antenna 0, sign-off routing and LVS PASS, sign-off DRC PASS; top: not routed (tree step of top-cts-3 stopped) | partition-route-3 |
 | netlist against RTL | equivalent | partition: equivalence, RTL and gate-level checks pass on the routed netlist (scan held off), and the bench passes on it from random starts | partition-route-3 (sign-off) |
 | flat timing | sign-off | not run: the top is not routed | |
 
@@ -48,12 +48,12 @@ Closed: the specification, interface and design review documents; the full RTL a
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Partition timing, routed and extracted (run partition-route-3): setup -7.4 ps at SS on five register file data pins, hold -5.3 ps at FF on 38 scan inputs and -1.5 ps at TT. The ECO stage repairs them on estimates (189 cells; one clock gate enable fed by `node_valid` stays 2.4 ps short), but its router stopped twice on a scan enable pin without access (DRT-1231), 40 minutes a try, and the third try was stopped, so the ECO variant, which is the hand-off set, has no database and no views yet.
-- Partition slew: 82 scan enable pins up to 0.383 ns against 0.32 at SS. Both repair steps ran `repair_design` with `scan_en` held at 0, where its tree carries no transition; they now run it with `scan_en` free, which has not been run yet.
-- Partition port register skew: 37 of 2,358 port registers up to 61.4 ps from the mean against 55.6 ps, on gated branches of the node input buffer.
-- Partition IR drop: 1.17% on VDD against its 0.4% share, local to one register file of the ray store; the cause is not yet read.
+- Partition timing, routed and extracted (run partition-route-3): setup -7.4 ps at SS on five register file data pins, hold -5.3 ps at FF on 38 scan inputs and -1.5 ps at TT. The ECO stage repairs them on estimates (run partition-eco-5: 571 cells, setup -2.4 ps on one clock gate enable, hold +5.0 ps at FF), but its router stops on DRT-1231 at a pin beside the new cells, about an hour a try, with a new pin each time; so the ECO variant, which is the hand-off set, has no database and no views yet. Unrouting only the nets whose pins changed halved the nets routed again and did not change the first failing pin.
+- Partition slew: 82 scan enable pins up to 0.383 ns against 0.32 at SS, from `repair_design` at global route with `scan_en` held at 0. With `scan_en` free the ECO stage found 6 nets over and buffered them, in the run whose router did not finish.
+- Partition port register skew: 37 of 2,358 port registers up to 61.4 ps from the mean against 55.6 ps. All sit behind the clock gate `u_control/g_buffer[3]`, which the tree hangs on an early leaf (152.9 ps against about 218.7 ps for its seven siblings at SS); delay at that gate's clock pin, not yet added, answers this and the ECO's last setup path.
+- Partition IR drop: 1.17% on VDD against its 0.4% share, at the ray store register files. Sign-off's current report shows each 5.6 mW file fed by two M5 straps with three M5-M6 crossings each (1.0 to 1.66 mA a crossing); a finer M5 pitch over the files and half-pitch M6 straps over their row are the planned fix, not yet run.
 - The partition is 3.3 times the planned 26,000 cells and over the locked 78,000-cell synthesis bar; the top's own logic is about twice its estimate.
-- The top has no routed database on this machine. On the routed partition of run partition-route-2 it was placed (top-place-9), its tree built (top-cts-2) and its global route clean with a repair step (top-route-2); it is to be rebuilt on the partition's new views. Its global-route repair now holds `scan_en` at 0 for setup, as the partition's does, which has not been run at the top.
+- The top has no database past placement on this machine. Rebuilt on the routed partition's views (run top-cts-3), it placed with setup +58.3 ps at SS, and the tree step stopped in the resizer's hold repair at its buffer cap (RSZ-0060, 8,370 buffers, -109 ps on a miss unit scan input). With hold left to the own pass, the tree step ended with setup +1.1 ps and hold +2.5 ps on placement estimates after 18,659 hold buffers, twice as many as on the earlier views (run top-cts-4); why is not yet read.
 - IR drop at the top, flat timing across the hierarchy and the two-level IR sum have no figures yet.
 - Surviving mutants: the partition's draw keeps 14, 18, 24 and 27 in all modules and 99, 101, 103 and 109 in control; `make mutant-proofs` proves 14 equivalent and 99, 101, 103 and 109 equivalent in the functional mode from zero registers with node words answering open requests (the specification, section Mutants answered by proof), and 27 only delays an update within the interface's bound. The top's draw keeps the stack pointer's reset value (`make equivalence`) and one clock gate reset term.
 - The bench reaches odd clock ratios only through `+period_ns` on the core clock; a reset of one domain inside the other's handshake at such ratios is covered by the reset handshake model, not by a bench run.
