@@ -21,3 +21,4 @@ partition-route-3,rtu_partition,06677b2,"rebuilt from sources; routed, finished 
 partition-eco-5,rtu_partition,f6062f0,"ECO stage at 5 ps hold margin with changed nets found by their pins; router stopped on DRT-1231 three times (about an hour each), fourth try stopped",-2.4 (estimate after repair),-2.4 (estimate),"+9.8 / +5.0 (estimate)",not run,not run,not recorded,"571 cells added",not recorded
 top-cts-3,jodhpur_rtu,f6062f0,"placement on the routed partition's views; clock tree step stopped in hold repair (RSZ-0060 after 8,370 buffers)",+58.3 after placement; +1.1 after the tree (estimate),0.0,"+12.8 / -5.8 after placement; -109.0 FF after the tree's hold repair",not run,not run,6251.5,40005,81.1
 top-cts-4,jodhpur_rtu,f6062f0 with the tree hook's hold left to the own pass,"clock tree, setup repair and own hold pass (12 rounds, 18,659 buffers)",+1.1 (placement estimates),not recorded,"+2.5 before legalisation (placement estimates)",not run,not run,not recorded,not recorded,not recorded
+top-route-3,jodhpur_rtu,4fa44bb,"global route with its repair on run top-cts-4; detailed route not run",-21.7 (global route),not recorded,"+14.8 / +0.7 (global route)",0,not run,not recorded,not recorded,82 (design area report)

@@ -6,18 +6,18 @@ The design has two levels. The top, `jodhpur_rtu`, holds dispatch, the configura
 
 ![The top placed: four partitions mirrored round the 96 um strip, the node banks in the strip and the tag RAMs beyond them](doc/images/jodhpur_rtu_placed.png)
 
-The picture is the top after placement (run top-place-5), drawn by `scripts/layout_image.tcl` at 0.5 um per pixel; the power grid covers most of it. Its global-route congestion map after the clock tree, on the routed partition's views and with no overflow (run top-route-2), is `doc/images/jodhpur_rtu_congestion.png`. The placed partition (run partition-place-2, pins along the north edge, register files in mirrored pairs along the south edge) is `doc/images/rtu_partition_placed.png`, and the routed partition (run partition-route-3, before its ECO stage, 0.2 um per pixel) is `doc/images/rtu_partition_routed.png`.
+The picture is the top after placement (run top-place-5), drawn by `scripts/layout_image.tcl` at 0.5 um per pixel; the power grid covers most of it. Its global-route congestion map after the clock tree, on the views of run partition-route-3 and with no overflow (run top-route-3), is `doc/images/jodhpur_rtu_congestion.png`. The placed partition (run partition-place-2, pins along the north edge, register files in mirrored pairs along the south edge) is `doc/images/rtu_partition_placed.png`, and the routed partition (run partition-route-3, before its ECO stage, 0.2 um per pixel) is `doc/images/rtu_partition_routed.png`.
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each. Bench, coverage and mutant figures are from `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels on commit 06677b2's RTL and bench (the mutant draws on the bench before its write-port race case; a repeat with the case gave the same counts). The partition's routed figures come from one whole `signoff run signoff/rtu_partition.toml -D variant=base` on the database of run partition-route-3 (flow of commit 06677b2, rebuilt from its sources), before the ECO stage, which did not finish. Nothing is signed off: the top has no routed database, and the partition's run left misses in slack, slew, port register skew and IR drop (each now on the pending list) and reported four stale pending rows, since removed; it ended SIGNOFF FAIL, also because `runs/signoff.csv` still holds run partition-route-2's figures (area, wire length, no power), which a run with `--record` has not yet replaced. The ECO stage was run again on that database with its net selection rewritten (run partition-eco-5, flow of commit f6062f0) and stopped after three router attempts, each ending on DRT-1231. The top was rebuilt on the base variant's views, written from the routed partition one corner a session, through placement (run top-cts-3); its tree step stopped in hold repair. The top's figures of runs top-cts-2 and top-route-2 come from a database of an earlier session, on the routed partition of run partition-route-2, which is no longer on the machine.
+Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each. Bench, coverage and mutant figures are from `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels on commit 06677b2's RTL and bench (the mutant draws on the bench before its write-port race case; a repeat with the case gave the same counts). The partition's routed figures come from one whole `signoff run signoff/rtu_partition.toml -D variant=base` on the database of run partition-route-3 (flow of commit 06677b2, rebuilt from its sources), before the ECO stage, which did not finish. Nothing is signed off: the top has no routed database, and the partition's run left misses in slack, slew, port register skew and IR drop (each now on the pending list) and reported four stale pending rows, since removed; it ended SIGNOFF FAIL, also because `runs/signoff.csv` still holds run partition-route-2's figures (area, wire length, no power), which a run with `--record` has not yet replaced. The ECO stage was run again on that database with its net selection rewritten (run partition-eco-5, flow of commit f6062f0) and stopped after three router attempts, each ending on DRT-1231. The top was rebuilt on the base variant's views, written from the routed partition one corner a session, through placement (run top-cts-3), its clock tree (run top-cts-4) and global route with its repair (run top-route-3); it has no detailed route. The top's figures of runs top-cts-2 and top-route-2 come from a database of an earlier session, on the routed partition of run partition-route-2, which is no longer on the machine.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS (0.63 V, 100 C) | 1.111 ns | partition: setup WNS -10.4 ps after placement; -48.0 ps at global route before its repair and -19.0 ps after it (functional mode, one clock gate enable class); -7.4 ps routed and extracted (5 endpoints, register file write data) | partition-place-2, partition-route-3 (sign-off) |
-| | | top: setup WNS +58.3 ps after placement on run partition-route-3's views (top-cts-3); earlier, +37.8 ps after placement on the routed partition's views; -5.5 ps after the tree (placement estimates, two clock gate enables in dispatch); -83.5 ps at global route before its repair and +0.7 ps after it (global-route parasitics) | top-cts-3, top-place-9, top-cts-2, top-route-2 |
+| | | top: setup WNS +58.3 ps after placement on run partition-route-3's views (top-cts-3), +1.1 ps after the tree (placement estimates, top-cts-4), -21.7 ps at global route after its repair (7 endpoints, tag RAM write data, top-route-3); earlier, +37.8 ps after placement on the routed partition's views; -5.5 ps after the tree (placement estimates, two clock gate enables in dispatch); -83.5 ps at global route before its repair and +0.7 ps after it (global-route parasitics) | top-cts-3, top-cts-4, top-route-3, top-place-9, top-cts-2, top-route-2 |
 | placed slack at this stage | within 5% of the period (-56 ps) | met at both levels | partition-place-2, top-place-5 |
-| hold | not negative at any corner | partition 0.0 ps after the tree with 6,585 hold buffers and +1.8 ps at FF at global route with 2,710 more; routed -5.3 ps at FF (38 endpoints) and -1.5 ps at TT (1); top +4.9 ps at FF after the tree with 9,494 hold buffers (placement estimates), -2.6 ps at global route (one scan input, global-route parasitics) after 1,346 more | partition-route-3 (sign-off), top-cts-2, top-route-2 |
+| hold | not negative at any corner | partition 0.0 ps after the tree with 6,585 hold buffers and +1.8 ps at FF at global route with 2,710 more; routed -5.3 ps at FF (38 endpoints) and -1.5 ps at TT (1); top on run partition-route-3's views +2.5 ps after the tree with 18,659 hold buffers (placement estimates, top-cts-4) and +0.7 ps at FF at global route after 1,852 more (top-route-3); earlier, +4.9 ps after the tree with 9,494 and -2.6 ps at global route after 1,346 more (top-cts-2, top-route-2) | partition-route-3 (sign-off), top-cts-4, top-route-3, top-cts-2, top-route-2 |
 | clock insertion and skew | the top balances each partition's pin against its view | partition registers 307 / 362 / 416 ps at SS (min / mean / max), skew 109 ps; register files 202 to 369 ps (run partition-route-1); routed, 37 of 2,358 port registers up to 61.4 ps from the mean against 55.6 ps, all behind one clock gate hung on an early leaf (partition-eco-5) | partition-route-1 (`make clock-report`), partition-route-3 (sign-off) |
 | throughput, workload run | at least 3.96 nodes per cycle | 3.976 | bench (test=workload) |
 | virus run node rate | at least 3.96 nodes per cycle | 3.995 | bench (test=virus) |
@@ -31,7 +31,7 @@ Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) wi
 | partition pins | all on the north edge | all 734 signal pins on the north edge | partition-place-2 |
 | top outline and channels | channels at most 12 um, strip about 70 um | 398.1 x 376.4 um, channels 10.0 um, strip 96.1 um (raised for routing, see the specification) | top-place-5, `make check-top-floorplan` |
 | macros | 44, in mirrored pairs | 44 (36 in the partitions, 8 at the top), pairs mirrored, pins facing the crossbar | `make check-top-floorplan` on top-place-8 |
-| top global route | no overflow | placed floorplan 0 after 30 rip-up iterations; after the tree 217 at 204 edges after 25 (stock layer adjustments), 0 after 6 with the upper layers opened; 0 on the routed partition's views, before and after the repair at global route | top-place-5, top-cts-1, top-route-1, top-route-2 |
+| top global route | no overflow | placed floorplan 0 after 30 rip-up iterations; 0 on run partition-route-3's views after the tree (top-route-3); after the tree 217 at 204 edges after 25 (stock layer adjustments), 0 after 6 with the upper layers opened; 0 on the routed partition's views, before and after the repair at global route | top-place-5, top-cts-1, top-route-1, top-route-2 |
 | scan | four chains per partition, four at the top (three core, one fabric) | partition 4 chains of 3,223 to 3,224 flops, shifted at netlist level; top 3 x 2,574 on core_clk and 2,132 on fabric_clk | partition-place-2 (`make scan-shift`), top-place-8 |
 | protocol models | no error | fill protocol, lookup pipeline and reset handshake models pass, each planted fault caught | `make model` |
 | four-state run | no control output unknown after reset | 0 unknowns in 1,252 core and 1,112 fabric samples, as written and in mux form | `make xcheck` |
@@ -53,7 +53,7 @@ Open, each listed in `signoff/pending` with its figure:
 - Partition port register skew: 37 of 2,358 port registers up to 61.4 ps from the mean against 55.6 ps. All sit behind the clock gate `u_control/g_buffer[3]`, which the tree hangs on an early leaf (152.9 ps against about 218.7 ps for its seven siblings at SS); delay at that gate's clock pin, not yet added, answers this and the ECO's last setup path.
 - Partition IR drop: 1.17% on VDD against its 0.4% share, at the ray store register files. Sign-off's current report shows each 5.6 mW file fed by two M5 straps with three M5-M6 crossings each (1.0 to 1.66 mA a crossing); a finer M5 pitch over the files and half-pitch M6 straps over their row are the planned fix, not yet run.
 - The partition is 3.3 times the planned 26,000 cells and over the locked 78,000-cell synthesis bar; the top's own logic is about twice its estimate.
-- The top has no database past placement on this machine. Rebuilt on the routed partition's views (run top-cts-3), it placed with setup +58.3 ps at SS, and the tree step stopped in the resizer's hold repair at its buffer cap (RSZ-0060, 8,370 buffers, -109 ps on a miss unit scan input). With hold left to the own pass, the tree step ended with setup +1.1 ps and hold +2.5 ps on placement estimates after 18,659 hold buffers, twice as many as on the earlier views (run top-cts-4); why is not yet read.
+- The top has no database past placement on this machine. Rebuilt on the routed partition's views (run top-cts-3), it placed with setup +58.3 ps at SS, and the tree step stopped in the resizer's hold repair at its buffer cap (RSZ-0060, 8,370 buffers, -109 ps on a miss unit scan input). With hold left to the own pass, the tree step ended with setup +1.1 ps and hold +2.5 ps on placement estimates after 18,659 hold buffers, twice as many as on the earlier views (run top-cts-4); why is not yet read. Its global route has no overflow and, after its repair, setup -21.7 ps at SS on 7 endpoints (tag RAM write data) and hold +0.7 ps at FF (run top-route-3); detailed routing was not started.
 - IR drop at the top, flat timing across the hierarchy and the two-level IR sum have no figures yet.
 - Surviving mutants: the partition's draw keeps 14, 18, 24 and 27 in all modules and 99, 101, 103 and 109 in control; `make mutant-proofs` proves 14 equivalent and 99, 101, 103 and 109 equivalent in the functional mode from zero registers with node words answering open requests (the specification, section Mutants answered by proof), and 27 only delays an update within the interface's bound. The top's draw keeps the stack pointer's reset value (`make equivalence`) and one clock gate reset term.
 - The bench reaches odd clock ratios only through `+period_ns` on the core clock; a reset of one domain inside the other's handshake at such ratios is covered by the reset handshake model, not by a bench run.
