@@ -114,7 +114,7 @@ flat-netlists:
 	NETLIST_ODB=$(FLAT_TOP_ODB) NETLIST_FILE=$(FLAT)/jodhpur_rtu.v $(CHECK_OPENROAD) scripts/write_netlist.tcl
 	NETLIST_ODB=$(FLAT_PARTITION_ODB) NETLIST_FILE=$(FLAT)/rtu_partition.v $(CHECK_OPENROAD) scripts/write_netlist.tcl
 
-flat-timing: flat-timing-slow flat-timing-fast
+flat-timing: flat-timing-slow flat-timing-fast flat-timing-typical
 
 flat-timing-%: flat-netlists
 	$(FLAT_RUN) FLAT_CORNER=$* FLAT_PARASITICS=$(FLAT_PARASITICS) \

@@ -22,9 +22,9 @@ set corner [setting FLAT_CORNER]
 set parasitics [setting FLAT_PARASITICS]
 set path_count [setting FLAT_PATHS 5]
 set partitions {u_partition_0 u_partition_1 u_partition_2 u_partition_3}
-set corner_names {slow SS fast FF}
+set corner_names {slow SS fast FF typical TT}
 if {![dict exists $corner_names $corner]} {
-  result 0 inputs "FLAT_CORNER is '$corner', and must be slow or fast"
+  result 0 inputs "FLAT_CORNER is '$corner', and must be slow, fast or typical"
   finish
 }
 if {$parasitics ni {spef none}} {

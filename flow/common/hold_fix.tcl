@@ -2,6 +2,8 @@
 # repair_timing stops on some endpoints with setup slack to spare (RSZ-0064), mostly scan inputs and
 # register file data pins. Each round puts one buffer in front of every such pin whose setup slack
 # can pay for it, then times again, until every such pin reaches the target slack.
+# Clock pins of macros and partitions are left out: taken as data pins, they got three or four buffers
+# each at the top (run top-route-4), which delay those clocks.
 proc hold_fix_candidates {} {
   set pins [all_registers -data_pins]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -10,7 +12,10 @@ proc hold_fix_candidates {} {
     }
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {![llength [get_property $pin clocks]]} {
+          lappend pins $pin
+        }
       }
     }
   }

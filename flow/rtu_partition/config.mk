@@ -70,6 +70,8 @@ export POST_RESIZE_TCL = $(PARTITION_FLOW)/resize.tcl
 export PRE_CTS_TCL = $(COMMON_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+# clock gates whose registers read more than this ahead of the mean get a buffer at their clock pin
+export CLOCK_GATE_TOLERANCE = 20
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
