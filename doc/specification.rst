@@ -739,9 +739,9 @@ The supply nets are VDD and VSS, with no power gating.
    * - Level
      - Grid
    * - partition
-     - M1 and M2 rails, M5 and M6 straps at a 2.7 um pitch over the whole
-       core, and M5 straps of their own at a 1.2 um pitch over each register
-       file, joined to its M4 rails. The power pins are the M6 straps.
+     - M1 and M2 rails, M5 and M6 straps, with the straps closer together over
+       the lanes, where the virus load concentrates. The power pins are the M6
+       straps.
    * - top
      - M7 straps over the whole unit joined to the partitions' M6 straps, M8
        and M9 straps, and bumps on M9.

@@ -22,3 +22,6 @@ partition-eco-5,rtu_partition,f6062f0,"ECO stage at 5 ps hold margin with change
 top-cts-3,jodhpur_rtu,f6062f0,"placement on the routed partition's views; clock tree step stopped in hold repair (RSZ-0060 after 8,370 buffers)",+58.3 after placement; +1.1 after the tree (estimate),0.0,"+12.8 / -5.8 after placement; -109.0 FF after the tree's hold repair",not run,not run,6251.5,40005,81.1
 top-cts-4,jodhpur_rtu,f6062f0 with the tree hook's hold left to the own pass,"clock tree, setup repair and own hold pass (12 rounds, 18,659 buffers)",+1.1 (placement estimates),not recorded,"+2.5 before legalisation (placement estimates)",not run,not run,not recorded,not recorded,not recorded
 top-route-3,jodhpur_rtu,4fa44bb,"global route with its repair on run top-cts-4; detailed route not run",-21.7 (global route),not recorded,"+14.8 / +0.7 (global route)",0,not run,not recorded,not recorded,82 (design area report)
+top-route-4,jodhpur_rtu,d6e031d,"detailed route on run top-route-3, stopped after ten iterations (2,688 router violations, about 10% fewer an iteration)",not recorded,not recorded,not recorded,0,"2,688 router violations at iteration 9",not recorded,not recorded,not recorded
+partition-route-4,rtu_partition,c1441ec,"grid at 2.7 um, clock gate balance, repair at global route to 10 ps; stage failed in the incremental route after the repair (GRT-0232)",+6.2 (global route after setup repair),not recorded,"0.0 after the tree (own pass); not recorded at global route",0 before repair; GRT-0232 after,not run,not recorded,"109,345 instances after the tree",not recorded
+partition-route-5,rtu_partition,c1441ec with the hold target at global route at 5 ps,"run partition-route-4's tree database; global route failed in the incremental route after the repair (GRT-0232)",+6.2 (global route after setup repair),not recorded,"+5.0 at global route before the failing route (own pass)",0 before repair; GRT-0232 after,not run,not recorded,not recorded,not recorded

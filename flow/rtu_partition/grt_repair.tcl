@@ -5,11 +5,13 @@ source $::env(COMMON_FLOW)/hold_fix.tcl
 # endpoints, the lanes' code multiply), hold -9.0 ps at FF (257 scan inputs) and one slew over its limit
 # (run partition-route-2), which left them to an ECO on the routed database, whose second detailed route
 # costs hours. They are repaired here, before the only detailed route: slew by repair_design, setup by
-# repair_timing at a 10 ps margin, and hold by the own pass to a 10 ps target, which puts a buffer only in
+# repair_timing at a 10 ps margin, and hold by the own pass to a 5 ps target, which puts a buffer only in
 # front of the pins short of it (the stock hold repair at a 10 ps margin added 4,595 buffers here, run
 # partition-route-1). At 5 ps each, sign-off on the extraction read setup -7.4 ps at SS on register file
 # write data and hold -5.3 ps at FF on scan inputs (run partition-route-3): about 12 ps and 10 ps lost
-# between the global route and the extraction.
+# between the global route and the extraction. A 10 ps hold target put 4,846 buffers, against 2,710 (run
+# partition-route-4), on a denser grid on which the route of the repaired nets stopped at either target;
+# it is not yet tried on the routed grid, so hold stays at 5 ps.
 
 # Setup is repaired in the functional mode, with scan_en held at 0 as sign-off holds it. Left free, it
 # reads -24 ps at SS from scan_en into the register files' read enables (run partition-route-3), a path
@@ -35,7 +37,7 @@ set ::env(SETUP_SLACK_MARGIN) $setup_margin
 unset_case_analysis [get_ports scan_en]
 rename estimate_parasitics grt_estimate_parasitics
 proc estimate_parasitics {args} {}
-hold_fix 6 $::env(HOLD_BUF_CELL) 60 10.0
+hold_fix 6 $::env(HOLD_BUF_CELL) 60 5.0
 rename estimate_parasitics {}
 rename grt_estimate_parasitics estimate_parasitics
 detailed_placement

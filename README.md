@@ -50,8 +50,8 @@ Open, each listed in `signoff/pending` with its figure:
 
 - Partition timing, routed and extracted (run partition-route-3): setup -7.4 ps at SS on five register file data pins, hold -5.3 ps at FF on 38 scan inputs and -1.5 ps at TT. The ECO stage repairs them on estimates (run partition-eco-5: 571 cells, setup -2.4 ps on one clock gate enable, hold +5.0 ps at FF), but its router stops on DRT-1231 at a pin beside the new cells, about an hour a try, with a new pin each time; so the ECO variant, which is the hand-off set, has no database and no views yet. Unrouting only the nets whose pins changed halved the nets routed again and did not change the first failing pin.
 - Partition slew: 82 scan enable pins up to 0.383 ns against 0.32 at SS, from `repair_design` at global route with `scan_en` held at 0. With `scan_en` free the ECO stage found 6 nets over and buffered them, in the run whose router did not finish.
-- Partition port register skew: 37 of 2,358 port registers up to 61.4 ps from the mean against 55.6 ps. All sit behind the clock gate `u_control/g_buffer[3]`, which the tree hangs on an early leaf (152.9 ps against about 218.7 ps for its seven siblings at SS); delay at that gate's clock pin, not yet added, answers this and the ECO's last setup path.
-- Partition IR drop: 1.17% on VDD against its 0.4% share, at the ray store register files. Sign-off's current report shows each 5.6 mW file fed by two M5 straps with three M5-M6 crossings each (1.0 to 1.66 mA a crossing); a finer M5 pitch over the files and half-pitch M6 straps over their row are the planned fix, not yet run.
+- Partition port register skew: 37 of 2,358 port registers up to 61.4 ps from the mean against 55.6 ps. All sit behind the clock gate `u_control/g_buffer[3]`, which the tree hangs on an early leaf (152.9 ps against about 218.7 ps for its seven siblings at SS). The tree hook now puts a buffer at the clock pin of every gate whose registers read more than 20 ps ahead of the mean (`flow/common/clock_balance.tcl`); on the tree of run partition-route-4 it buffered seven gates and left the earliest 18.4 ps ahead, but no routed database has the step yet.
+- Partition IR drop: 1.17% on VDD against its 0.4% share, at the ray store register files, and 0.6% at clock buffer clusters. Sign-off's current report shows each 5.6 mW file fed by two M5 straps with three M5-M6 crossings each (1.0 to 1.66 mA a crossing). A grid with M5 and M6 at a 2.7 um pitch and the files' straps at 1.2 um had no overflow at the first global route, but the route of the nets repaired at global route stopped on congestion (GRT-0232) at a 10 ps hold target (run partition-route-4) and at 5 ps (run partition-route-5), so the grid is back as routed; and the hand-off views and the top still come from run partition-route-3.
 - The partition is 3.3 times the planned 26,000 cells and over the locked 78,000-cell synthesis bar; the top's own logic is about twice its estimate.
 - The top has no database past placement on this machine. Rebuilt on the routed partition's views (run top-cts-3), it placed with setup +58.3 ps at SS, and the tree step stopped in the resizer's hold repair at its buffer cap (RSZ-0060, 8,370 buffers, -109 ps on a miss unit scan input). With hold left to the own pass, the tree step ended with setup +1.1 ps and hold +2.5 ps on placement estimates after 18,659 hold buffers, twice as many as on the earlier views (run top-cts-4); why is not yet read. Its global route has no overflow and, after its repair, setup -21.7 ps at SS on 7 endpoints (tag RAM write data) and hold +0.7 ps at FF (run top-route-3); detailed routing was not started.
 - IR drop at the top, flat timing across the hierarchy and the two-level IR sum have no figures yet.
