@@ -25,3 +25,4 @@ top-route-3,jodhpur_rtu,4fa44bb,"global route with its repair on run top-cts-4; 
 top-route-4,jodhpur_rtu,d6e031d,"detailed route on run top-route-3, stopped after ten iterations (2,688 router violations, about 10% fewer an iteration)",not recorded,not recorded,not recorded,0,"2,688 router violations at iteration 9",not recorded,not recorded,not recorded
 partition-route-4,rtu_partition,c1441ec,"grid at 2.7 um, clock gate balance, repair at global route to 10 ps; stage failed in the incremental route after the repair (GRT-0232)",+6.2 (global route after setup repair),not recorded,"0.0 after the tree (own pass); not recorded at global route",0 before repair; GRT-0232 after,not run,not recorded,"109,345 instances after the tree",not recorded
 partition-route-5,rtu_partition,c1441ec with the hold target at global route at 5 ps,"run partition-route-4's tree database; global route failed in the incremental route after the repair (GRT-0232)",+6.2 (global route after setup repair),not recorded,"+5.0 at global route before the failing route (own pass)",0 before repair; GRT-0232 after,not run,not recorded,not recorded,not recorded
+top-route-5,jodhpur_rtu,d6e031d with DETAILED_ROUTE_END_ITERATION=4,"detailed route (five iterations), fill, extraction and GDS; whole sign-off run and flat timing",-30.3 (sign-off),-286.9 (stock final report),"-14.4 / -17.7 (sign-off)",0 (global route of top-route-3),"4,623 router violations",not recorded,not recorded,83 (design area report)
