@@ -10,7 +10,7 @@ The picture is the top after placement (run top-place-5), drawn by `scripts/layo
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each. Bench, coverage and mutant figures are from `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels on commit 06677b2's RTL and bench. The partition's routed figures come from one whole `signoff run signoff/rtu_partition.toml -D variant=base --record` (run on commit c1441ec) on the database of run partition-route-3 (flow of commit 06677b2), whose figures `runs/signoff.csv` now holds; it ends SIGNOFF OPEN with size, ir, slack, clocks and electrical open and 22 groups passing. The top's routed figures come from one whole `signoff run signoff/jodhpur_rtu.toml -D partition_views=build/flow/results/asap7/rtu_partition/base` on run top-route-5 (flow of commit d6e031d, router stopped after five iterations by `DETAILED_ROUTE_END_ITERATION=4` on the command line), with the views, abstract and GDS of run partition-route-3; that run had no crossing or allowed-structure entries and failed crossings and structure, which pass in `--only crossings,structure` on the same database with the entries added since. Flat timing, the IR sum, clock insertion and skew, SLVT share and the top floorplan check were run by the project's own scripts on the same two databases. Nothing is signed off. Runs partition-route-4 and partition-route-5 tried a denser partition grid, which failed at global route and was put back; the ECO stage (run partition-eco-5) stopped in its router, so the base variant stands in for the ECO variant as the hand-off set in every figure above.
+Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each. Bench, coverage and mutant figures are from `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels on commit 06677b2's RTL and bench. The partition's routed figures come from one whole `signoff run signoff/rtu_partition.toml -D variant=base --record` (run on commit c1441ec) on the database of run partition-route-3 (flow of commit 06677b2), whose figures `runs/signoff.csv` now holds; it ends SIGNOFF OPEN with size, ir, slack, clocks and electrical open and 22 groups passing. The top's routed figures come from one whole `signoff run signoff/jodhpur_rtu.toml -D partition_views=build/flow/results/asap7/rtu_partition/base` on run top-route-5 (flow of commit d6e031d, router stopped after five iterations by `DETAILED_ROUTE_END_ITERATION=4` on the command line), with the views, abstract and GDS of run partition-route-3; its DRC and gate-level groups had not finished when the session's runs ended, so the run has no verdict (the other groups' lines are in `runs/excerpts/signoff_jodhpur_rtu_top_route_5.txt`); that run had no crossing or allowed-structure entries and failed crossings and structure, which pass in `--only crossings,structure` on the same database with the entries added since. Flat timing, the IR sum, clock insertion and skew, SLVT share and the top floorplan check were run by the project's own scripts on the same two databases. Nothing is signed off. Runs partition-route-4 and partition-route-5 tried a denser partition grid, which failed at global route and was put back; the ECO stage (run partition-eco-5) stopped in its router, so the base variant stands in for the ECO variant as the hand-off set in every figure above.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -36,7 +36,7 @@ Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) wi
 | protocol models | no error | fill protocol, lookup pipeline and reset handshake models pass, each planted fault caught | `make model` |
 | four-state run | no control output unknown after reset | 0 unknowns in 1,252 core and 1,112 fabric samples, as written and in mux form | `make xcheck` |
 | static IR drop at 1.25 times virus power | 3% shared: 0.4% partition, 2.0% top at the virus run's own power | partition 1.17% on VDD and 1.06% on VSS at the virus run's power, local to the ray store register files (average 0.23 mV), whose macro grid gives each file six M5-M6 crossings; top 3.73% on VDD and 4.04% on VSS at the partitions' supply pins, fed at the bump points on M9, on a database with a VDD to VSS short; sum at 1.25 times: 6.12% on VDD and 6.38% on VSS against 3% (`make ir-sum`) | partition-route-3 (sign-off), top-route-5 (sign-off) |
-| routing, DRC, LVS | sign-off | partition: 0 router violations after six passes (1 h 18 min on ten threads), antenna 0, sign-off routing and LVS PASS, sign-off DRC PASS; top: router stopped by an iteration limit after five iterations with 4,623 violations, 4,485 of them in the 100 x 100 um square at the strip's centre; sign-off's routing check fails 36 of its 40 items and LVS finds 208 shorts (among them VDD to VSS); DRC: see the pending list | partition-route-3, top-route-5 |
+| routing, DRC, LVS | sign-off | partition: 0 router violations after six passes (1 h 18 min on ten threads), antenna 0, sign-off routing and LVS PASS, sign-off DRC PASS; top: router stopped by an iteration limit after five iterations with 4,623 violations, 4,485 of them in the 100 x 100 um square at the strip's centre; sign-off's routing check fails 36 of its 40 items and LVS finds 208 shorts (among them VDD to VSS); sign-off DRC not finished | partition-route-3, top-route-5 |
 | netlist against RTL | equivalent | partition: equivalence, RTL and gate-level checks pass on the routed netlist (scan held off), and the bench passes on it from random starts | partition-route-3 (sign-off) |
 | flat timing | sign-off | both levels' routed netlists and SPEFs, four partition copies, 501,722 instances: setup -30.3 ps at SS (TNS -338.7 ps, tag RAM write data and miss unit clock gate enables), +241.3 ps at FF, +147.8 ps at TT; hold -14.4 ps at SS, -17.7 ps at FF, -14.2 ps at TT (a result return to miss unit scan input), the partition's own scan input at -5.5 ps at FF inside each copy (`make flat-timing FLAT_PARASITICS=spef`) | top-route-5 with partition-route-3 |
 
@@ -53,7 +53,7 @@ Open, each listed in `signoff/pending` with its figure:
 - Partition port register skew: 37 of 2,358 port registers up to 61.4 ps from the mean against 55.6 ps. All sit behind the clock gate `u_control/g_buffer[3]`, which the tree hangs on an early leaf (152.9 ps against about 218.7 ps for its seven siblings at SS). The tree hook now puts a buffer at the clock pin of every gate whose registers read more than 20 ps ahead of the mean (`flow/common/clock_balance.tcl`); on the tree of run partition-route-4 it buffered seven gates and left the earliest 18.4 ps ahead, but no routed database has the step yet.
 - Partition IR drop: 1.17% on VDD against its 0.4% share, at the ray store register files, and 0.6% at clock buffer clusters. Sign-off's current report shows each 5.6 mW file fed by two M5 straps with three M5-M6 crossings each (1.0 to 1.66 mA a crossing). A grid with M5 and M6 at a 2.7 um pitch and the files' straps at 1.2 um had no overflow at the first global route, but the route of the nets repaired at global route stopped on congestion (GRT-0232) at a 10 ps hold target (run partition-route-4) and at 5 ps (run partition-route-5), so the grid is back as routed; and the hand-off views and the top still come from run partition-route-3.
 - The partition is 3.3 times the planned 26,000 cells and over the locked 78,000-cell synthesis bar; the top's own logic is about twice its estimate.
-- The top is routed only in part: with its iteration limit the router ended with 4,623 violations (run top-route-5), 4,485 of them in the 100 x 100 um square at the strip's centre between the inner node banks; without the limit it still removed only about 10% an iteration after ten (run top-route-4). That square holds the crossbar, the miss unit and most of the top's 19,891 hold cells, which end on 3,012 scan inputs and 2,044 data pins of top flops and pay for a register skew of 172.0 ps on the top's tree (157.8 ps routed), not yet traced to its branch. The own hold pass also put three or four buffers in front of each partition's clock pin and one tag RAM's, taking them as data pins; it now leaves clock pins alone (commit c1441ec), not yet in a top database. Sign-off on this database: setup -30.3 ps at SS, hold -17.7 ps at FF, 139 slew pins, one clock slew at TT, LVS with 208 shorts, routing rule violations, IR drop 3.73% on VDD and 4.04% on VSS against the top's 2.0%.
+- The top is routed only in part: with its iteration limit the router ended with 4,623 violations (run top-route-5), 4,485 of them in the 100 x 100 um square at the strip's centre between the inner node banks; without the limit it still removed only about 10% an iteration after ten (run top-route-4). That square holds the crossbar, the miss unit and most of the top's 19,891 hold cells, which end on 3,012 scan inputs and 2,044 data pins of top flops and pay for a register skew of 172.0 ps on the top's tree (157.8 ps routed), not yet traced to its branch. The own hold pass also put three or four buffers in front of each partition's clock pin and one tag RAM's, taking them as data pins; it now leaves clock pins alone (commit c1441ec), not yet in a top database. Sign-off on this database: setup -30.3 ps at SS, hold -17.7 ps at FF, 139 slew pins, one clock slew at TT, LVS with 208 shorts, routing rule violations, IR drop 3.73% on VDD and 4.04% on VSS against the top's 2.0%; its DRC and gate-level simulation were not finished.
 - The two levels' IR drops add to 6.12% on VDD and 6.38% on VSS at 1.25 times the virus power, against 3% (`make ir-sum`).
 - Flat timing across the hierarchy on both levels' routed netlists and SPEFs: setup -30.3 ps at SS, hold -14.4 ps at SS, -17.7 ps at FF and -14.2 ps at TT, the same worst paths as the top's sign-off.
 - Surviving mutants: the partition's draw keeps 14, 18, 24 and 27 in all modules and 99, 101, 103 and 109 in control; `make mutant-proofs` proves 14 equivalent and 99, 101, 103 and 109 equivalent in the functional mode from zero registers with node words answering open requests (the specification, section Mutants answered by proof), and 27 only delays an update within the interface's bound. The top's draw keeps the stack pointer's reset value (`make equivalence`) and one clock gate reset term.
