@@ -22,26 +22,45 @@ proc hold_fix_candidates {} {
   return $pins
 }
 
+# With HOLD_DELAY_CELLS set (a list of cell, least shortfall in ps and least setup slack in ps), a pin
+# short of the target by at least a cell's shortfall gets that delay cell in place of the buffer. One
+# buffer a round gave the top 19,891 hold cells, 3.9 an endpoint, most of them where the strip's
+# centre was left unrouted (run top-route-5).
+proc hold_fix_cell {buffer shortfall setup} {
+  if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+    foreach {cell least reserve} $::env(HOLD_DELAY_CELLS) {
+      if {$shortfall >= $least && $setup > $reserve} {
+        return $cell
+      }
+    }
+  }
+  return $buffer
+}
+
 proc hold_fix {rounds buffer {setup_reserve 60} {target 0.0}} {
   set candidates [hold_fix_candidates]
   for {set round 1} {$round <= $rounds} {incr round} {
     set pins {}
     foreach pin $candidates {
       set hold [get_property $pin slack_min]
-      if {$hold ne "" && $hold < $target && [get_property $pin slack_max] > $setup_reserve} {
-        lappend pins $pin
+      set setup [get_property $pin slack_max]
+      if {$hold ne "" && $hold < $target && $setup > $setup_reserve} {
+        lappend pins [list $pin [hold_fix_cell $buffer [expr {$target - $hold}] $setup]]
       }
     }
     if {[llength $pins] == 0} {
       break
     }
     set index 0
-    foreach pin $pins {
-      insert_buffer -buffer_cell $buffer -load_pins $pin \
+    set cells {}
+    foreach entry $pins {
+      lassign $entry pin cell
+      insert_buffer -buffer_cell $cell -load_pins $pin \
         -buffer_name hold_fix_${round}_$index -net_name hold_fix_net_${round}_$index
+      dict incr cells $cell
       incr index
     }
-    utl::report "hold fix: round $round, [llength $pins] buffers"
+    utl::report "hold fix: round $round, [llength $pins] buffers ([join [lmap {cell count} $cells {format {%s %d} $cell $count}] {, }])"
     estimate_parasitics -placement
   }
   report_worst_slack -min

@@ -91,6 +91,9 @@ export PRE_CTS_TCL = $(COMMON_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# hold delay cells by shortfall at FF (ps) and setup slack needed (ps); their FF delays at 1 fF are
+# about 17, 23 and 31 ps against 12 for BUFx2, and the platform's *xp* pattern bars them from synthesis
+export HOLD_DELAY_CELLS = HB4xp67_ASAP7_75t_L 26 150 HB3xp67_ASAP7_75t_L 20 120 HB2xp67_ASAP7_75t_L 14 90
 
 # global route
 # congestion is allowed through so that the overflow and its map are recorded rather than lost in a failed run.
