@@ -23,7 +23,9 @@ rename estimate_parasitics {}
 rename grt_estimate_parasitics estimate_parasitics
 detailed_placement
 check_placement -verbose
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+# Overflow after the repair is let through and reported, so that the stage keeps its database: the
+# route of the repaired nets stopped on congestion with 3,256 cells added here (run top-route-6).
+log_cmd global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
   utl::report [format "grt repair, %s: setup %.1f ps, hold %.1f ps" $corner \

@@ -76,16 +76,21 @@ foreach inst $partitions {
 # banks they took the strip's free height exactly where the crossbar's nets cross.
 set centre_x [expr {($core_left + $core_right) / 2.0}]
 set strip_middle [expr {($strip_bottom + $strip_top) / 2.0}]
-set crossbar_gap 20.0
+# The crossbar's gap between the inner banks was 20 um and the channels between inner and outer banks 12:
+# both stayed the hottest part of the global route, and the unlimited detailed route left most of its
+# violations there (runs top-route-4, top-route-5) while the strip's ends stayed lightly used, so both
+# are wider now.
+set crossbar_gap 36.0
+set bank_channel 16.0
 set pin_channel 12.0
 set tag_gap 2.0
 lassign [size_of fakeram7_64x256] bank_width bank_height
 lassign [size_of fakeram7_64x28] tag_width tag_height
 set bank_y [expr {$strip_middle - $bank_height / 2.0}]
 set inner_west [expr {$centre_x - $crossbar_gap / 2.0 - $bank_width}]
-set outer_west [expr {$inner_west - $pin_channel - $bank_width}]
+set outer_west [expr {$inner_west - $bank_channel - $bank_width}]
 set inner_east [expr {$centre_x + $crossbar_gap / 2.0}]
-set outer_east [expr {$inner_east + $bank_width + $pin_channel}]
+set outer_east [expr {$inner_east + $bank_width + $bank_channel}]
 set tags_west [expr {$outer_west - $pin_channel - $tag_width}]
 set tags_east [expr {$outer_east + $bank_width + $pin_channel}]
 set tag_lower_y [expr {$strip_middle - $tag_gap / 2.0 - $tag_height}]
