@@ -10,6 +10,9 @@ ECO_PATCH ?= $(CURDIR)/flow/rtu_partition/eco_patch.tcl
 # router 151 minutes and then stopped it on a pin without access (run partition-eco-2). 5 ps covers the
 # endpoints that sign-off fails and the 4 to 6 ps by which hold inside a block reads worse in flat timing.
 ECO_HOLD_MARGIN ?= 5
+# the incremental route of the change stopped on DRT-1231 in every try (runs partition-eco-4 to -6);
+# the stage routes every net again from its guides
+ECO_REROUTE_ALL ?= 1
 ECO_RESULTS = $(BUILD)/results/asap7/rtu_partition/$(ECO_VARIANT)
 PARTITION_ECO_FLOW = $(PARTITION_FLOW) FLOW_VARIANT=$(ECO_VARIANT)
 
@@ -23,7 +26,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_SOURCE) $(ECO_SPEF) $(ECO_PATCH) $(ECO_SDC) $(
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.*
 	$(PARTITION_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE=$(ECO_SOURCE) ECO_SPEF=$(ECO_SPEF) ECO_PATCH=$(ECO_PATCH) ECO_SDC="$(ECO_SDC)" \
-	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)
+	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) ECO_REROUTE_ALL=$(ECO_REROUTE_ALL)
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(PARTITION_ECO_FLOW) do-6_report do-gds

@@ -168,15 +168,33 @@ eco_report "repaired, changed nets estimated"
 
 # legalise new and resized cells only
 set locked {}
+set added_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+  if {![dict exists $before $name]} {
+    lappend added_insts $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"
       && [lrange [dict get $before $name] 0 2] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-set failed [catch {detailed_placement}]
+# A new cell that abuts a routed neighbour sat within M1 spacing of the neighbour's pin vias (151 M1
+# spacing violations that no router iteration removed), and the router then found no access point on
+# the neighbour's pin once it ripped that net up (DRT-1231, run partition-eco-5). New cells keep a free
+# site on each side where the rows allow.
+set padding [expr {[info exists ::env(ECO_PADDING)] ? $::env(ECO_PADDING) : 1}]
+set failed 1
+if {$padding > 0 && [llength $added_insts] > 0} {
+  set padded [get_cells [lmap inst $added_insts {$inst getName}]]
+  set_placement_padding -instances $padded -left $padding -right $padding
+  set failed [catch {detailed_placement}]
+  set_placement_padding -instances $padded -left 0 -right 0
+  utl::report "eco: legalisation with $padding free sites beside new cells [expr {$failed ? {failed} : {passed}}]"
+}
+if {$failed} {
+  set failed [catch {detailed_placement}]
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -224,6 +242,22 @@ set nets [lsort -unique $nets]
 utl::report "eco: $added cells added, $resized resized, [llength $moved] moved or resized, [expr {[dict size $before] + $added - [dict size $after]}] removed"
 utl::report "eco: [eco_unwire $nets] of [llength $nets] changed nets unrouted"
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Routed incrementally, the partition's change left 149 M1 spacing violations through every router
+# iteration, and the router then stopped on DRT-1231 at a neighbour's pin in its third iteration, with
+# and without a free site beside each new cell (runs partition-eco-5, partition-eco-6). With
+# ECO_REROUTE_ALL set, every signal net loses its wires and keeps its guides, so that pin access and
+# detailed routing start afresh on the patched placement.
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  set all_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      lappend all_nets [$net getName]
+    }
+  }
+  utl::report "eco: [eco_unwire $all_nets] signal nets unrouted for a whole detailed route"
+  set nets $all_nets
+}
 
 # The router reads the whole block however small the change, so it is skipped when the repair changed
 # nothing.
