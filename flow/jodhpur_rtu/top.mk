@@ -59,3 +59,34 @@ top-groute:
 
 top-sources: top-floorplan
 	cp $(TOP_RESULTS)/power_sources.toml flow/jodhpur_rtu/power_sources.toml
+
+# timing and route clean-up on the routed top
+# The stage of the partition (flow/common/eco.tcl) as flow variant eco of the top, without a functional
+# patch: repair on the routed extraction, legalisation of new cells only, and the router run on the
+# routed database, which also takes up the violations that the route's iteration limit left (run
+# top-route-7). The top's change is routed incrementally; a whole route takes 78 minutes here. Its router
+# stopped on DRT-1231 as the partition's does (run top-eco-1), so sign-off and make signoff still read the
+# base variant.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/jodhpur_rtu/eco
+TOP_ECO_SOURCE ?= $(TOP_WORK)/results/asap7/jodhpur_rtu/base/6_final.odb
+TOP_ECO_SPEF ?= $(TOP_WORK)/results/asap7/jodhpur_rtu/base/6_final.spef
+TOP_ECO_SDC = $(CURDIR)/constraints/jodhpur_rtu/func_scan_off.sdc $(CURDIR)/constraints/jodhpur_rtu/func.sdc
+TOP_ECO_HOLD_MARGIN ?= 5
+
+.PHONY: top-eco
+
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_SOURCE) $(TOP_ECO_SPEF) $(TOP_ECO_SDC) $(CURDIR)/flow/common/eco.tcl $(CURDIR)/flow/common/hold_fix.tcl
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.*
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE=$(TOP_ECO_SOURCE) ECO_SPEF=$(TOP_ECO_SPEF) ECO_PATCH= ECO_SDC="$(TOP_ECO_SDC)" \
+	  HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_REROUTE_ALL=0
+	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	test -s $(TOP_ECO_RESULTS)/6_final.spef
+	test -s $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_ECO_SOURCE) $(TOP_ECO_SPEF) &:
+	$(MAKE) top-final
