@@ -881,6 +881,12 @@ the bank row (top-place-4) and 679 at 96 um (top-place-5), where thirty
 iterations cleared it on every layer. At 100 um fifteen iterations left as much
 as at 96 um (top-place-6). The strip is therefore 96 um.
 
+Along the row, the crossbar stands in a 36 um gap between the inner banks, and
+16 um channels separate the inner from the outer banks. With a 20 um gap and
+12 um channels those were the hottest edges of the global route; the detailed
+route left 4,485 of its 4,623 violations there (run top-route-5), and the route
+of the nets that the repair at global route added overflowed (run top-route-6).
+
 Slots per partition
 ~~~~~~~~~~~~~~~~~~~
 

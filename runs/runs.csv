@@ -26,3 +26,8 @@ top-route-4,jodhpur_rtu,d6e031d,"detailed route on run top-route-3, stopped afte
 partition-route-4,rtu_partition,c1441ec,"grid at 2.7 um, clock gate balance, repair at global route to 10 ps; stage failed in the incremental route after the repair (GRT-0232)",+6.2 (global route after setup repair),not recorded,"0.0 after the tree (own pass); not recorded at global route",0 before repair; GRT-0232 after,not run,not recorded,"109,345 instances after the tree",not recorded
 partition-route-5,rtu_partition,c1441ec with the hold target at global route at 5 ps,"run partition-route-4's tree database; global route failed in the incremental route after the repair (GRT-0232)",+6.2 (global route after setup repair),not recorded,"+5.0 at global route before the failing route (own pass)",0 before repair; GRT-0232 after,not run,not recorded,not recorded,not recorded
 top-route-5,jodhpur_rtu,d6e031d with DETAILED_ROUTE_END_ITERATION=4,"detailed route (five iterations), fill, extraction and GDS; whole sign-off run and flat timing",-30.3 (sign-off),-286.9 (stock final report),"-14.4 / -17.7 (sign-off)",0 (global route of top-route-3),"4,623 router violations",not recorded,not recorded,83 (design area report)
+top-cts-5,jodhpur_rtu,a1d328a,"tree variants from run top-route-5's placement (register skew traced); the tree again with hold delay cells",not recorded,not recorded,"+5.0 at FF after the tree with 10,235 hold cells (18,659 before)",not run,not run,not recorded,not recorded,not recorded
+top-route-6,jodhpur_rtu,a1d328a,"tree and global route with hold delay cells; the route after the repair at global route stopped on congestion (GRT-0116), no database",-33.5 (global route after setup repair),not recorded,"-11.6 after the hold pass (setup reserve)",0 before repair; GRT-0116 after,not run,not recorded,not recorded,not recorded
+partition-eco-6,rtu_partition,6ae3a57 without the whole reroute,"ECO stage with a free site beside new cells; stopped by hand in the router's first iteration","-2.4 (estimates, before routing)",-2.4,"+9.8 / +5.0 (estimates)",not recorded,"1,458 router violations after iteration 0 (149 M1 spacing)",not recorded,not recorded,not recorded
+top-route-7,jodhpur_rtu,94b48a7,"from the floorplan with the bank row spread: tree, global route, detailed route (seven iterations), fill, extraction and GDS; whole sign-off run and the own checks",-4.0 (sign-off),-4.0 (stock final report),"-8.4 / -18.5 (sign-off)",0 (first route and the route after the repair),"14 router violations",not recorded,"49,937 logic cells counted by the SLVT check",82 (design area report)
+top-eco-1,jodhpur_rtu,eb5d52f,"ECO stage on run top-route-7; router stopped on DRT-1231 in its first attempt, second attempt stopped by hand","+1.7 (estimates, before routing)",0.0,"+11.5 / +5.0 (estimates)",not recorded,"742 router violations after iteration 1",not recorded,not recorded,not recorded
