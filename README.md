@@ -6,19 +6,19 @@ The design has two levels. The top, `jodhpur_rtu`, holds dispatch, the configura
 
 ![The top placed: four partitions mirrored round the 96 um strip, the node banks in the strip and the tag RAMs beyond them](doc/images/jodhpur_rtu_placed.png)
 
-The picture is the top after placement (run top-place-5), drawn by `scripts/layout_image.tcl` at 0.5 um per pixel; the power grid covers most of it. Its global-route congestion map after the clock tree, on the views of run partition-route-3 and with no overflow (run top-route-3), is `doc/images/jodhpur_rtu_congestion.png`, and the routed top (run top-route-5, router stopped after five iterations, 0.5 um per pixel) is `doc/images/jodhpur_rtu_routed.png`. The placed partition (run partition-place-2, pins along the north edge, register files in mirrored pairs along the south edge) is `doc/images/rtu_partition_placed.png`, and the routed partition (run partition-route-3, before its ECO stage, 0.2 um per pixel) is `doc/images/rtu_partition_routed.png`.
+The picture is the top after placement (run top-place-5), drawn by `scripts/layout_image.tcl` at 0.5 um per pixel; the power grid covers most of it. Its global-route congestion map after the clock tree, on the views of run partition-route-3 and with no overflow (run top-route-7, before the repair at global route), is `doc/images/jodhpur_rtu_congestion.png`, and the routed top (run top-route-7, 0.5 um per pixel) is `doc/images/jodhpur_rtu_routed.png`. The placed partition (run partition-place-2, pins along the north edge, register files in mirrored pairs along the south edge) is `doc/images/rtu_partition_placed.png`, and the routed partition (run partition-route-3, before its ECO stage, 0.2 um per pixel) is `doc/images/rtu_partition_routed.png`.
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each. Bench, coverage and mutant figures are from `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels on commit 06677b2's RTL and bench. The partition's routed figures come from one whole `signoff run signoff/rtu_partition.toml -D variant=base --record` (run on commit c1441ec) on the database of run partition-route-3 (flow of commit 06677b2), whose figures `runs/signoff.csv` now holds; it ends SIGNOFF OPEN with size, ir, slack, clocks and electrical open and 22 groups passing. The top's routed figures come from one whole `signoff run signoff/jodhpur_rtu.toml -D partition_views=build/flow/results/asap7/rtu_partition/base` on run top-route-5 (flow of commit d6e031d, router stopped after five iterations by `DETAILED_ROUTE_END_ITERATION=4` on the command line), with the views, abstract and GDS of run partition-route-3; its DRC and gate-level groups had not finished when the session's runs ended, so the run has no verdict (the other groups' lines are in `runs/excerpts/signoff_jodhpur_rtu_top_route_5.txt`); that run had no crossing or allowed-structure entries and failed crossings and structure, which pass in `--only crossings,structure` on the same database with the entries added since. Flat timing, the IR sum, clock insertion and skew, SLVT share and the top floorplan check were run by the project's own scripts on the same two databases. Nothing is signed off. Runs partition-route-4 and partition-route-5 tried a denser partition grid, which failed at global route and was put back; the ECO stage (run partition-eco-5) stopped in its router, so the base variant stands in for the ECO variant as the hand-off set in every figure above.
+Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each. Bench, coverage and mutant figures are from `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels on commit 06677b2's RTL and bench. The partition's routed figures come from one whole `signoff run signoff/rtu_partition.toml -D variant=base --record` (run on commit c1441ec) on the database of run partition-route-3 (flow of commit 06677b2), whose figures `runs/signoff.csv` now holds; it ends SIGNOFF OPEN with size, ir, slack, clocks and electrical open and 22 groups passing. The top's routed figures come from one whole `signoff run signoff/jodhpur_rtu.toml -D partition_views=build/flow/results/asap7/rtu_partition/base` on run top-route-7 (flow of commit 94b48a7, router stopped after seven iterations by `DETAILED_ROUTE_END_ITERATION=6` on the command line, 14 violations left), with the views, abstract and GDS of run partition-route-3; it ends SIGNOFF OPEN with routing, ir, lvs, slack, clocks, electrical and levels open and 22 groups passing, DRC and gate-level simulation among them, and was run with `--record`, so `runs/signoff.csv` holds its figures (result lines in `runs/excerpts/signoff_jodhpur_rtu_top_route_7.txt`). Flat timing, the IR sum, clock insertion and skew, SLVT share and the top floorplan check were run by the project's own scripts on the same two databases (commit eb5d52f). Nothing is signed off. Runs partition-route-4 and partition-route-5 tried a denser partition grid, which failed at global route and was put back; the ECO stage stopped in its router at both levels (runs partition-eco-5, partition-eco-6, top-eco-1), so the base variants stand in for the ECO variants as the hand-off set in every figure above.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS (0.63 V, 100 C) | 1.111 ns | partition: setup WNS -10.4 ps after placement; -48.0 ps at global route before its repair and -19.0 ps after it (functional mode, one clock gate enable class); -7.4 ps routed and extracted (5 endpoints, register file write data) | partition-place-2, partition-route-3 (sign-off) |
-| | | top: routed and extracted (router stopped after five iterations, run top-route-5), setup WNS -30.3 ps at SS (28 endpoints, tag RAM write data and miss unit clock gate enables; sign-off); before, +58.3 ps after placement on run partition-route-3's views (top-cts-3), +1.1 ps after the tree (placement estimates, top-cts-4), -21.7 ps at global route after its repair (7 endpoints, tag RAM write data, top-route-3); earlier, +37.8 ps after placement on the routed partition's views; -5.5 ps after the tree (placement estimates, two clock gate enables in dispatch); -83.5 ps at global route before its repair and +0.7 ps after it (global-route parasitics) | top-route-5 (sign-off), top-cts-3, top-cts-4, top-route-3, top-place-9, top-cts-2, top-route-2 |
+| | | top: routed and extracted (run top-route-7, 14 router violations left), setup WNS -4.0 ps at SS (1 endpoint, a miss unit waiting clock gate enable; sign-off); +86.1 ps after placement, +4.5 ps at global route after its repair; before the bank row was spread, -30.3 ps at SS on run top-route-5 (tag RAM write data) | top-route-7 (sign-off), top-route-5 |
 | placed slack at this stage | within 5% of the period (-56 ps) | met at both levels | partition-place-2, top-place-5 |
-| hold | not negative at any corner | partition 0.0 ps after the tree with 6,585 hold buffers and +1.8 ps at FF at global route with 2,710 more; routed -5.3 ps at FF (38 endpoints) and -1.5 ps at TT (1); top routed and extracted -14.4 ps at SS and TT, -17.7 ps at FF (37 endpoints at FF; top-route-5, sign-off); top on run partition-route-3's views +2.5 ps after the tree with 18,659 hold buffers (placement estimates, top-cts-4) and +0.7 ps at FF at global route after 1,852 more (top-route-3); earlier, +4.9 ps after the tree with 9,494 and -2.6 ps at global route after 1,346 more (top-cts-2, top-route-2) | partition-route-3 (sign-off), top-route-5 (sign-off), top-cts-4, top-route-3, top-cts-2, top-route-2 |
-| clock insertion and skew | the top balances each partition's pin against its view | routed and extracted at SS: partition registers 271.4 / 335.2 / 374.4 ps (min / mean / max), skew 103.0 ps, register files 196.7 to 358.2 ps (partition-route-3); top `core_clk` registers 589.4 / 650.6 / 747.2 ps, skew 157.8 ps, partition clock pins 291.9 to 356.6 ps, memories 322.9 to 700.8 ps, `fabric_clk` 240.8 to 273.6 ps (top-route-5), all from `make clock-report` on the final databases; sign-off on the routed partition: 37 of 2,358 port registers up to 61.4 ps from the mean against 55.6 ps, all behind one clock gate hung on an early leaf | partition-route-3, top-route-5 (`make clock-report`), partition-route-3 (sign-off) |
+| hold | not negative at any corner | partition 0.0 ps after the tree with 6,585 hold buffers and +1.8 ps at FF at global route with 2,710 more; routed -5.3 ps at FF (38 endpoints) and -1.5 ps at TT (1); top routed and extracted -8.4 ps at SS (2 endpoints), -9.2 ps at TT (5), -18.5 ps at FF (183; top-route-7, sign-off), after 8,968 hold cells at the tree and 3,594 at global route, the kit's hold delay cells taken by shortfall (run top-route-5 needed 19,891 buffers and ended at -17.7 ps at FF) | partition-route-3 (sign-off), top-route-7 (sign-off), top-cts-5, top-route-5 |
+| clock insertion and skew | the top balances each partition's pin against its view | routed and extracted at SS: partition registers 271.4 / 335.2 / 374.4 ps (min / mean / max), skew 103.0 ps, register files 196.7 to 358.2 ps (partition-route-3); top `core_clk` registers 573.0 / 653.5 / 773.0 ps, skew 200.0 ps, partition clock pins 206.2 to 244.9 ps (no hold buffers in front of them now), memories 485.8 to 626.8 ps, `fabric_clk` 220.1 to 263.6 ps (top-route-7), all from `make clock-report` on the final databases; sign-off: partition 37 of 2,358 port registers up to 61.4 ps from the mean against 55.6 ps; top 291 of 698 up to 97.4 ps at SS | partition-route-3, top-route-7 (`make clock-report`, sign-off) |
 | throughput, workload run | at least 3.96 nodes per cycle | 3.976 | bench (test=workload) |
 | virus run node rate | at least 3.96 nodes per cycle | 3.995 | bench (test=virus) |
 | per-ray loop | at most 12 cycles | 11 cycles, checked by an assertion in every run; 18 cycles a node for a lone ray including the cache | bench (test=directed) |
@@ -26,39 +26,39 @@ Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) wi
 | mutants | 26 of 30, 14 of 20 in control | top's draw 29 of 30 (96.7%), 19 of 20 in control (95%); the partition's draw 26 of 30 (86.7%, one more proved equivalent by the command), 16 of 20 in control (80%); five partition survivors answered by `make mutant-proofs` (one proved, four proved under stated conditions) | `signoff run --only mutants` |
 | partition cells | about 26,000 (limit 78,000 logic cells at synthesis) | 93,270 placed, 85,209 without buffers, ties and taps, 12,895 scan flops | partition-place-2 |
 | top's own cells | about 15,000 (limit 45,000) | 40,048 placed, 31,665 without buffers, ties and taps, 9,855 scan flops | top-place-8 |
-| SLVT share | at most 35% of cells | routed: partition 16.8%, top 6.4% (taps, ties, fill and decap not counted); placed: 19.5% and 9.4% | `make check-vt-share` on partition-route-3 and top-route-5; partition-place-2 and top-place-8 |
+| SLVT share | at most 35% of cells | routed: partition 16.8%, top 7.2% (taps, ties, fill and decap not counted); placed: 19.5% and 9.4% | `make check-vt-share` on partition-route-3 and top-route-7; partition-place-2 and top-place-8 |
 | partition outline | about 1.4:1 at 56% | 192.9 x 139.1 um die, core 1.400:1, 56.1% | partition-place-2 |
 | partition pins | all on the north edge | all 734 signal pins on the north edge | partition-place-2 |
 | top outline and channels | channels at most 12 um, strip about 70 um | 398.1 x 376.4 um, channels 10.0 um, strip 96.1 um (raised for routing, see the specification) | top-place-5, `make check-top-floorplan` |
 | macros | 44, in mirrored pairs | 44 (36 in the partitions, 8 at the top), pairs mirrored, pins facing the crossbar | `make check-top-floorplan` on top-place-8 |
-| top global route | no overflow | placed floorplan 0 after 30 rip-up iterations; 0 on run partition-route-3's views after the tree (top-route-3); after the tree 217 at 204 edges after 25 (stock layer adjustments), 0 after 6 with the upper layers opened; 0 on the routed partition's views, before and after the repair at global route | top-place-5, top-cts-1, top-route-1, top-route-2 |
+| top global route | no overflow | placed floorplan 0 after 30 rip-up iterations; after the tree with the bank row spread 0, and 0 again after the repair at global route (top-route-7); on the old bank row the route after the repair overflowed (top-route-6) | top-place-5, top-route-7, top-route-6 |
 | scan | four chains per partition, four at the top (three core, one fabric) | partition 4 chains of 3,223 to 3,224 flops, shifted at netlist level; top 3 x 2,574 on core_clk and 2,132 on fabric_clk | partition-place-2 (`make scan-shift`), top-place-8 |
 | protocol models | no error | fill protocol, lookup pipeline and reset handshake models pass, each planted fault caught | `make model` |
 | four-state run | no control output unknown after reset | 0 unknowns in 1,252 core and 1,112 fabric samples, as written and in mux form | `make xcheck` |
-| static IR drop at 1.25 times virus power | 3% shared: 0.4% partition, 2.0% top at the virus run's own power | partition 1.17% on VDD and 1.06% on VSS at the virus run's power, local to the ray store register files (average 0.23 mV), whose macro grid gives each file six M5-M6 crossings; top 3.73% on VDD and 4.04% on VSS at the partitions' supply pins, fed at the bump points on M9, on a database with a VDD to VSS short; sum at 1.25 times: 6.12% on VDD and 6.38% on VSS against 3% (`make ir-sum`) | partition-route-3 (sign-off), top-route-5 (sign-off) |
-| routing, DRC, LVS | sign-off | partition: 0 router violations after six passes (1 h 18 min on ten threads), antenna 0, sign-off routing and LVS PASS, sign-off DRC PASS; top: router stopped by an iteration limit after five iterations with 4,623 violations, 4,485 of them in the 100 x 100 um square at the strip's centre; sign-off's routing check fails 36 of its 40 items and LVS finds 208 shorts (among them VDD to VSS); sign-off DRC not finished | partition-route-3, top-route-5 |
+| static IR drop at 1.25 times virus power | 3% shared: 0.4% partition, 2.0% top at the virus run's own power | partition 1.17% on VDD and 1.06% on VSS at the virus run's power, local to the ray store register files (average 0.23 mV), whose macro grid gives each file six M5-M6 crossings; top 3.73% on VDD and 4.04% on VSS at the partitions' supply pins, fed at the bump points on M9; sum at 1.25 times: 6.12% on VDD and 6.38% on VSS against 3% (`make ir-sum`) | partition-route-3 (sign-off), top-route-7 (sign-off) |
+| routing, DRC, LVS | sign-off | partition: 0 router violations after six passes (1 h 18 min on ten threads), antenna 0, sign-off routing and LVS PASS, sign-off DRC PASS; top: router stopped by an iteration limit after seven iterations (1 h 18 min on eight threads) with 14 violations in the crossbar gap, against 4,623 after five on the old bank row (top-route-5); sign-off's routing check fails on those 14 and LVS finds the 3 shorts among them; sign-off DRC PASS on the 304 of the die's 1,520 windows that its deck samples, with the markers of the rules that stock blocks break too left unjudged, as the command does | partition-route-3, top-route-7 |
 | netlist against RTL | equivalent | partition: equivalence, RTL and gate-level checks pass on the routed netlist (scan held off), and the bench passes on it from random starts | partition-route-3 (sign-off) |
-| flat timing | sign-off | both levels' routed netlists and SPEFs, four partition copies, 501,722 instances: setup -30.3 ps at SS (TNS -338.7 ps, tag RAM write data and miss unit clock gate enables), +241.3 ps at FF, +147.8 ps at TT; hold -14.4 ps at SS, -17.7 ps at FF, -14.2 ps at TT (a result return to miss unit scan input), the partition's own scan input at -5.5 ps at FF inside each copy (`make flat-timing FLAT_PARASITICS=spef`) | top-route-5 with partition-route-3 |
+| flat timing | sign-off | both levels' routed netlists and SPEFs, four partition copies, 493,622 instances: setup -10.7 ps at SS (TNS -71.5 ps, inside partition 1: register file write data, as the partition's own sign-off finds), +326.0 ps at FF, +234.2 ps at TT; hold -103.4 ps at SS, -40.4 ps at FF and -57.2 ps at TT, all on paths from input ports (scan inputs, `ray_data`, `leaf_ready`), which sign-off reads at -8.4 ps at worst on the same endpoints: the port budgets count from the clock's mean arrival (`at_mean_arrival`), which in the flat design may take in the partitions' flops; the difference is not yet read (`make flat-timing FLAT_PARASITICS=spef`) | top-route-7 with partition-route-3 |
 
 ## Status
 
 The RTL is frozen at commit 6811a50 (see the specification, section RTL freeze): from there on, a change to `rtl/` names in its commit the report, review finding or failing test that calls for it.
 
-Closed: the specification, interface and design review documents; the full RTL at its planned structure (LANES = 4); the reference model and the exact double-precision traversal; the testbench, every run passing at both levels, with full line coverage and both levels' mutation bars met; the three protocol models; constraints for both levels and both modes; both levels placed within the stage's slack target; the scan chains of both levels, each chain end through a port buffer; the four-state run; the project's own checks, each with its fault case; the hand-off view writer and `make signoff`; the partition rebuilt from its sources and routed with its repair at global route (0 router and antenna violations), and one whole sign-off run on it with its figures recorded, in which equivalence, the RTL and gate-level checks, the bench on the netlist, power, LVS, routing, placement, grid, structure, parasitics, corners, crossings, macros, constraints and coverage pass. The top routed (dirty), extracted and streamed to GDS on the partition's views, and one whole sign-off run on it; flat timing and the two-level IR sum run on both routed levels.
+Closed: the specification, interface and design review documents; the full RTL at its planned structure (LANES = 4); the reference model and the exact double-precision traversal; the testbench, every run passing at both levels, with full line coverage and both levels' mutation bars met; the three protocol models; constraints for both levels and both modes; both levels placed within the stage's slack target; the scan chains of both levels, each chain end through a port buffer; the four-state run; the project's own checks, each with its fault case; the hand-off view writer and `make signoff`; the partition rebuilt from its sources and routed with its repair at global route (0 router and antenna violations), and one whole sign-off run on it with its figures recorded, in which equivalence, the RTL and gate-level checks, the bench on the netlist, power, LVS, routing, placement, grid, structure, parasitics, corners, crossings, macros, constraints and coverage pass. The top routed to 14 router violations, extracted and streamed to GDS on the partition's views, and one whole sign-off run on it; flat timing and the two-level IR sum run on both routed levels.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Partition timing, routed and extracted (run partition-route-3): setup -7.4 ps at SS on five register file data pins, hold -5.3 ps at FF on 38 scan inputs and -1.5 ps at TT. The ECO stage repairs them on estimates (run partition-eco-5: 571 cells, setup -2.4 ps on one clock gate enable, hold +5.0 ps at FF), but its router stops on DRT-1231 at a pin beside the new cells, about an hour a try, with a new pin each time; so the ECO variant, which is the hand-off set, has no database and no views yet, and `make signoff` from a clean checkout stops at that stage. Unrouting only the nets whose pins changed halved the nets routed again and did not change the first failing pin.
+- Partition timing, routed and extracted (run partition-route-3): setup -7.4 ps at SS on five register file data pins, hold -5.3 ps at FF on 38 scan inputs and -1.5 ps at TT. The ECO stage repairs them on estimates (571 cells, setup -2.4 ps on one clock gate enable, hold +5.0 ps at FF), but its incremental route stops on DRT-1231 at a pin beside the new cells, about an hour a try (run partition-eco-5); a free site beside each new cell did not remove the 149 M1 spacing violations that precede it (run partition-eco-6). The stage now routes the whole partition again from its guides after the change, not yet run; so the ECO variant, which is the hand-off set, has no database and no views yet, and `make signoff` from a clean checkout stops at that stage.
 - Partition slew: 82 scan enable pins up to 0.383 ns against 0.32 at SS, from `repair_design` at global route with `scan_en` held at 0. With `scan_en` free the ECO stage found 6 nets over and buffered them, in the run whose router did not finish.
 - Partition port register skew: 37 of 2,358 port registers up to 61.4 ps from the mean against 55.6 ps. All sit behind the clock gate `u_control/g_buffer[3]`, which the tree hangs on an early leaf (152.9 ps against about 218.7 ps for its seven siblings at SS). The tree hook now puts a buffer at the clock pin of every gate whose registers read more than 20 ps ahead of the mean (`flow/common/clock_balance.tcl`); on the tree of run partition-route-4 it buffered seven gates and left the earliest 18.4 ps ahead, but no routed database has the step yet.
 - Partition IR drop: 1.17% on VDD against its 0.4% share, at the ray store register files, and 0.6% at clock buffer clusters. Sign-off's current report shows each 5.6 mW file fed by two M5 straps with three M5-M6 crossings each (1.0 to 1.66 mA a crossing). A grid with M5 and M6 at a 2.7 um pitch and the files' straps at 1.2 um had no overflow at the first global route, but the route of the nets repaired at global route stopped on congestion (GRT-0232) at a 10 ps hold target (run partition-route-4) and at 5 ps (run partition-route-5), so the grid is back as routed; and the hand-off views and the top still come from run partition-route-3.
 - The partition is 3.3 times the planned 26,000 cells and over the locked 78,000-cell synthesis bar; the top's own logic is about twice its estimate.
-- The top is routed only in part: with its iteration limit the router ended with 4,623 violations (run top-route-5), 4,485 of them in the 100 x 100 um square at the strip's centre between the inner node banks; without the limit it still removed only about 10% an iteration after ten (run top-route-4). That square holds the crossbar, the miss unit and most of the top's 19,891 hold cells, which end on 3,012 scan inputs and 2,044 data pins of top flops and pay for a register skew of 172.0 ps on the top's tree (157.8 ps routed), not yet traced to its branch. The own hold pass also put three or four buffers in front of each partition's clock pin and one tag RAM's, taking them as data pins; it now leaves clock pins alone (commit c1441ec), not yet in a top database. Sign-off on this database: setup -30.3 ps at SS, hold -17.7 ps at FF, 139 slew pins, one clock slew at TT, LVS with 208 shorts, routing rule violations, IR drop 3.73% on VDD and 4.04% on VSS against the top's 2.0%; its DRC and gate-level simulation were not finished.
+- The top (run top-route-7): with the crossbar gap between the inner banks widened from 20 to 36 um and the bank channels from 12 to 16 um, and hold repaired with the kit's delay cells (12,562 hold cells in place of 19,891), the router reached 14 violations after seven iterations, all in the crossbar gap, against 4,623 after five before. Sign-off on it: setup -4.0 ps at SS on one endpoint, hold -18.5 ps at FF on 183 endpoints (-8.4 ps at SS, -9.2 ps at TT), 59 slew pins at SS up to 1.042 ns on the `scan_mode` port's net, which the flow holds by case analysis and so never buffers, clock slew up to 155.9 ps at TT on 58 clock pins and port register skew 97.4 ps at SS, LVS with 3 shorts and routing with the 14 violations, IR drop 3.73% on VDD and 4.04% on VSS against the top's 2.0%; its DRC and gate-level simulation pass. The top's ECO stage (`make top-eco`, run top-eco-1) closes setup and hold on estimates with 750 cells, but its router stops on DRT-1231 as the partition's does. The register skew on the top's tree (200.0 ps at SS) is traced to long third-level nets on the strip's east half and the miss unit's gated branches; two tree settings did not move it (run top-cts-5).
 - The two levels' IR drops add to 6.12% on VDD and 6.38% on VSS at 1.25 times the virus power, against 3% (`make ir-sum`).
-- Flat timing across the hierarchy on both levels' routed netlists and SPEFs: setup -30.3 ps at SS, hold -14.4 ps at SS, -17.7 ps at FF and -14.2 ps at TT, the same worst paths as the top's sign-off.
+- Flat timing across the hierarchy on both levels' routed netlists and SPEFs (run top-route-7): setup -10.7 ps at SS inside a partition copy; hold -103.4 ps at SS, -40.4 ps at FF and -57.2 ps at TT, all from input ports, where sign-off reads -8.4 ps at worst on the same endpoints; the difference is not yet read.
 - Surviving mutants: the partition's draw keeps 14, 18, 24 and 27 in all modules and 99, 101, 103 and 109 in control; `make mutant-proofs` proves 14 equivalent and 99, 101, 103 and 109 equivalent in the functional mode from zero registers with node words answering open requests (the specification, section Mutants answered by proof), and 27 only delays an update within the interface's bound. The top's draw keeps the stack pointer's reset value (`make equivalence`) and one clock gate reset term.
 - The bench reaches odd clock ratios only through `+period_ns` on the core clock; a reset of one domain inside the other's handshake at such ratios is covered by the reset handshake model, not by a bench run.
-- `make ci` took 43 minutes at the last landing, over the 20 minutes aimed at, because synthesis and placement of the partition alone take about 30.
+- `make ci` took 25 minutes at the last landing, over the 20 minutes aimed at, because synthesis and placement of the partition take most of it.
 
 ## Use
 
@@ -70,6 +70,7 @@ Test command: `make ci`
 | `make signoff` | every level from a clean checkout: the partition to GDS and its hand-off views, sign-off of the partition, the top to GDS on those views, sign-off of the top, then the project's own checks on the final databases |
 | `make partition-place`, `partition-cts`, `partition-grt`, `partition-route`, `partition-final` | the partition's flow stage by stage, a database saved after each |
 | `make partition-eco` | the ECO stage on the routed partition (flow variant `eco`, the hand-off set) |
+| `make top-eco` | the same stage on the routed top (flow variant `eco` of the top); its router stops on DRT-1231, so sign-off reads the base variant |
 | `make partition-views` | the partition's abstract and its slow, fast and typical timing views, one corner a session |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | the top's flow on the partition's views |
 | `make top-groute-placed` | global route of the placed top with a set number of rip-up iterations, and its congestion map |
