@@ -141,15 +141,16 @@ if {[env_var_exists_and_non_empty ECO_PATCH]} {
   eco_report patched
 }
 # slew and capacitance misses left by routing
-# With scan_en held at 0 its tree carries no transition, so the design repair sees it free: held, the
-# stage found 4 slew misses where sign-off counted 82 scan enable pins over the limit (run partition-route-3).
-set scan_enable [get_ports -quiet scan_en]
-if {[llength $scan_enable] > 0} {
-  unset_case_analysis $scan_enable
+# A port held at 0 carries no transition, so the design repair sees the ports of ECO_FREE_PORTS free:
+# held, the stage found 4 slew misses where sign-off counted 82 scan enable pins over the limit (run
+# partition-route-3), and the top's scan_mode net read 1.042 ns at sign-off unbuffered (run top-route-7).
+set free_ports [get_ports -quiet [expr {[info exists ::env(ECO_FREE_PORTS)] ? $::env(ECO_FREE_PORTS) : "scan_en"}]]
+if {[llength $free_ports] > 0} {
+  unset_case_analysis $free_ports
 }
 repair_design_helper
-if {[llength $scan_enable] > 0} {
-  set_case_analysis 0 $scan_enable
+if {[llength $free_ports] > 0} {
+  set_case_analysis 0 $free_ports
 }
 repair_timing_helper -setup
 repair_timing_helper -hold
