@@ -159,10 +159,41 @@ if {$parasitics eq "spef"} {
 # functional constraints
 # the constraints hold the scan controls only when a mode is named
 set ::SIGNOFF_MODE func
-if {[catch {read_sdc $sdc} error]} {
+# The port budgets count from the register nearest the clock's mean arrival. At the top's sign-off the
+# partitions are blocks, whose registers are not counted; counted here, they moved every input's hold
+# budget (run top-route-7: -103.4 ps from scan_in[18], where sign-off read -8.4 ps). The mean is taken
+# over the top's own registers, as at sign-off.
+proc top_registers {found} {
+  return [lmap pin $found {expr {[regexp {^u_partition_[0-3]/} [get_full_name $pin]] ? [continue] : $pin}}]
+}
+rename ::sta::all_registers ::sta::flat_all_registers
+proc ::sta::all_registers {args} {
+  set found [::sta::flat_all_registers {*}$args]
+  return [expr {"-clock_pins" in $args && $::flat_top_only ? [top_registers $found] : $found}]
+}
+set ::flat_top_only 1
+set failed [catch {read_sdc $sdc} error]
+if {$failed} {
   result 0 constraints "$sdc could not be read: $error"
   finish
 }
+# with ideal clocks the budgets count from the clock's edge
+foreach clock [expr {$parasitics eq "spef" ? {core_clk fabric_clk} : {}}] {
+  set means {}
+  foreach ::flat_top_only {1 0} {
+    lassign [::clock_arrival::measure $clock] name pins mean
+    if {![dict size $mean]} {
+      result 0 reference/$clock "no propagated arrival at the registers"
+      finish
+    }
+    lappend means [dict size $pins] [sta::time_sta_ui [lindex [dict values $mean] 0]]
+  }
+  lassign $means top_count top_mean all_count all_mean
+  result [expr {$top_count > 0}] reference/$clock \
+    [format "port budgets from the mean of the top's %d registers, %.1f ps (%.1f ps over all %d)" $top_count $top_mean $all_mean $all_count]
+}
+set ::flat_top_only 0
+
 # the register files inside the partitions have a typical view only, and the top's constraints name only its own memories
 set register_files [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_128x64}]
 set_timing_derate -early -cell_delay 0.90 $register_files

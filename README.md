@@ -38,7 +38,7 @@ Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) wi
 | static IR drop at 1.25 times virus power | 3% shared: 0.4% partition, 2.0% top at the virus run's own power | partition 1.17% on VDD and 1.06% on VSS at the virus run's power, local to the ray store register files (average 0.23 mV), whose macro grid gives each file six M5-M6 crossings; top 3.73% on VDD and 4.04% on VSS at the partitions' supply pins, fed at the bump points on M9; sum at 1.25 times: 6.12% on VDD and 6.38% on VSS against 3% (`make ir-sum`) | partition-route-3 (sign-off), top-route-7 (sign-off) |
 | routing, DRC, LVS | sign-off | partition: 0 router violations after six passes (1 h 18 min on ten threads), antenna 0, sign-off routing and LVS PASS, sign-off DRC PASS; top: router stopped by an iteration limit after seven iterations (1 h 18 min on eight threads) with 14 violations in the crossbar gap, against 4,623 after five on the old bank row (top-route-5); sign-off's routing check fails on those 14 and LVS finds the 3 shorts among them; sign-off DRC PASS on the 304 of the die's 1,520 windows that its deck samples, with the markers of the rules that stock blocks break too left unjudged, as the command does | partition-route-3, top-route-7 |
 | netlist against RTL | equivalent | partition: equivalence, RTL and gate-level checks pass on the routed netlist (scan held off), and the bench passes on it from random starts | partition-route-3 (sign-off) |
-| flat timing | sign-off | both levels' routed netlists and SPEFs, four partition copies, 493,622 instances: setup -10.7 ps at SS (TNS -71.5 ps, inside partition 1: register file write data, as the partition's own sign-off finds), +326.0 ps at FF, +234.2 ps at TT; hold -103.4 ps at SS, -40.4 ps at FF and -57.2 ps at TT, all on paths from input ports (scan inputs, `ray_data`, `leaf_ready`), which sign-off reads at -8.4 ps at worst on the same endpoints: the port budgets count from the clock's mean arrival (`at_mean_arrival`), which in the flat design may take in the partitions' flops; the difference is not yet read (`make flat-timing FLAT_PARASITICS=spef`) | top-route-7 with partition-route-3 |
+| flat timing | sign-off | both levels' routed netlists and SPEFs, four partition copies, 493,622 instances, port budgets counted from the top's own 7,749 `core_clk` registers as at sign-off, where the partitions are blocks: setup -10.7 ps at SS (TNS -71.5 ps, inside partition 1: register file write data, as the partition's own sign-off finds), +279.4 ps at FF, +217.6 ps at TT; hold -24.2 ps at SS, -33.1 ps at FF and -29.9 ps at TT, worst from `u_partition_2/node_req_valid` to a request queue clock gate enable, which sign-off reads at -18.5 ps at FF on the partition's timing view. Counted over all 59,365 registers, the partitions' included, the mean of `core_clk` read 545.4 ps against 643.3 ps at SS, which had put the input ports' hold at -103.4 ps (`make flat-timing FLAT_PARASITICS=spef`) | top-route-7 with partition-route-3 |
 
 ## Status
 
@@ -55,7 +55,7 @@ Open, each listed in `signoff/pending` with its figure:
 - The partition is 3.3 times the planned 26,000 cells and over the locked 78,000-cell synthesis bar; the top's own logic is about twice its estimate.
 - The top (run top-route-7): with the crossbar gap between the inner banks widened from 20 to 36 um and the bank channels from 12 to 16 um, and hold repaired with the kit's delay cells (12,562 hold cells in place of 19,891), the router reached 14 violations after seven iterations, all in the crossbar gap, against 4,623 after five before. Sign-off on it: setup -4.0 ps at SS on one endpoint, hold -18.5 ps at FF on 183 endpoints (-8.4 ps at SS, -9.2 ps at TT), 59 slew pins at SS up to 1.042 ns on the `scan_mode` port's net, which the flow holds by case analysis and so never buffers, clock slew up to 155.9 ps at TT on 58 clock pins and port register skew 97.4 ps at SS, LVS with 3 shorts and routing with the 14 violations, IR drop 3.73% on VDD and 4.04% on VSS against the top's 2.0%; its DRC and gate-level simulation pass. The top's ECO stage (`make top-eco`, run top-eco-1) closes setup and hold on estimates with 750 cells, but its router stops on DRT-1231 as the partition's does. The register skew on the top's tree (200.0 ps at SS) is traced to long third-level nets on the strip's east half and the miss unit's gated branches; two tree settings did not move it (run top-cts-5).
 - The two levels' IR drops add to 6.12% on VDD and 6.38% on VSS at 1.25 times the virus power, against 3% (`make ir-sum`).
-- Flat timing across the hierarchy on both levels' routed netlists and SPEFs (run top-route-7): setup -10.7 ps at SS inside a partition copy; hold -103.4 ps at SS, -40.4 ps at FF and -57.2 ps at TT, all from input ports, where sign-off reads -8.4 ps at worst on the same endpoints; the difference is not yet read.
+- Flat timing across the hierarchy on both levels' routed netlists and SPEFs (run top-route-7): setup -10.7 ps at SS inside a partition copy; hold -24.2 ps at SS, -33.1 ps at FF and -29.9 ps at TT on paths from the partitions' outputs into the top, about 15 ps worse than sign-off reads them on the partition's timing view. The port budgets now count from the top's own registers, as sign-off's do; counted over the partitions' registers too, they had put the input ports' hold at -103.4 ps.
 - Surviving mutants: the partition's draw keeps 14, 18, 24 and 27 in all modules and 99, 101, 103 and 109 in control; `make mutant-proofs` proves 14 equivalent and 99, 101, 103 and 109 equivalent in the functional mode from zero registers with node words answering open requests (the specification, section Mutants answered by proof), and 27 only delays an update within the interface's bound. The top's draw keeps the stack pointer's reset value (`make equivalence`) and one clock gate reset term.
 - The bench reaches odd clock ratios only through `+period_ns` on the core clock; a reset of one domain inside the other's handshake at such ratios is covered by the reset handshake model, not by a bench run.
 - `make ci` took 25 minutes at the last landing, over the 20 minutes aimed at, because synthesis and placement of the partition take most of it.
