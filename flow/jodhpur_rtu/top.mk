@@ -61,27 +61,32 @@ top-sources: top-floorplan
 	cp $(TOP_RESULTS)/power_sources.toml flow/jodhpur_rtu/power_sources.toml
 
 # timing and route clean-up on the routed top
-# The stage of the partition (flow/common/eco.tcl) as flow variant eco of the top, without a functional
-# patch: repair on the routed extraction, legalisation of new cells only, and the router run on the
-# routed database, which also takes up the violations that the route's iteration limit left (run
-# top-route-7). The top's change is routed incrementally; a whole route takes 78 minutes here. Its router
-# stopped on DRT-1231 as the partition's does (run top-eco-1), so sign-off and make signoff still read the
-# base variant.
+# The stage of the partition (flow/common/eco.tcl) as flow variant eco of the top: the patch moves clock leaf
+# buffers to their registers, then repair on the routed extraction with scan_en and scan_mode free for the
+# design repair, legalisation of new and moved cells only, and a whole detailed route from the guides, which
+# also takes up the violations that the route's iteration limit left (run top-route-7). Routed incrementally,
+# the change stopped the router on DRT-1231 at a scan enable pin that it had not touched (run top-eco-1).
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/jodhpur_rtu/eco
 TOP_ECO_SOURCE ?= $(TOP_WORK)/results/asap7/jodhpur_rtu/base/6_final.odb
 TOP_ECO_SPEF ?= $(TOP_WORK)/results/asap7/jodhpur_rtu/base/6_final.spef
 TOP_ECO_SDC = $(CURDIR)/constraints/jodhpur_rtu/func_scan_off.sdc $(CURDIR)/constraints/jodhpur_rtu/func.sdc
 TOP_ECO_HOLD_MARGIN ?= 5
+# flat timing read the paths from the partitions' outputs about 15 ps worse than their timing views at FF
+# (flow/common/block_hold.tcl)
+TOP_ECO_BLOCK_HOLD_TARGET ?= 20
+TOP_ECO_PATCH = $(CURDIR)/flow/jodhpur_rtu/eco_patch.tcl
 
 .PHONY: top-eco
 
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_SOURCE) $(TOP_ECO_SPEF) $(TOP_ECO_SDC) $(CURDIR)/flow/common/eco.tcl $(CURDIR)/flow/common/hold_fix.tcl
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_SOURCE) $(TOP_ECO_SPEF) $(TOP_ECO_SDC) $(TOP_ECO_PATCH) $(CURDIR)/flow/common/eco.tcl $(CURDIR)/flow/common/hold_fix.tcl \
+  $(CURDIR)/flow/common/block_hold.tcl
 	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.*
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE=$(TOP_ECO_SOURCE) ECO_SPEF=$(TOP_ECO_SPEF) ECO_PATCH= ECO_SDC="$(TOP_ECO_SDC)" \
-	  HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_REROUTE_ALL=0
+	  ECO_SOURCE=$(TOP_ECO_SOURCE) ECO_SPEF=$(TOP_ECO_SPEF) ECO_PATCH=$(TOP_ECO_PATCH) ECO_SDC="$(TOP_ECO_SDC)" \
+	  HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_REROUTE_ALL=1 ECO_FREE_PORTS="scan_en scan_mode" \
+	  ECO_BLOCK_HOLD_TARGET=$(TOP_ECO_BLOCK_HOLD_TARGET)
 	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -1,0 +1,109 @@
+# hold on paths from the hardened partitions
+# On the same routed databases, flat timing read the worst path from a partition's output, from
+# u_partition_2/node_req_valid to a request queue clock gate enable, at -33.1 ps at FF, where sign-off
+# read -18.5 ps on the partition's timing view (run top-route-7 with run partition-route-3). The
+# endpoints that the partitions' outputs reach get a target of their own.
+#
+# On the routed top, insert_buffer stopped the session with a floating point exception in the detailed
+# placer's legal position search (Opendp::pointOffMacro) at the first register beside a partition. The
+# pass here puts each cell on the database directly, at its load, and leaves it to the stage's
+# legalisation of new cells.
+
+# register and clock gate inputs in the fan-out of the partitions' outputs, through combinational cells
+proc block_output_endpoints {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  set seen {}
+  set endpoints {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential] || [string match ICG* [$master getName]]} {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK GCLK}} {
+          continue
+        }
+        lappend endpoints [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return $endpoints
+}
+
+# one cell in front of a load pin, placed at the load
+proc block_hold_insert {pin cell name} {
+  set block [ord::get_db_block]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  set net [$iterm getNet]
+  set master [[ord::get_db] findMaster $cell]
+  if {$iterm eq "NULL" || $net eq "NULL" || $master eq "NULL"} {
+    error "block hold: cannot buffer [get_full_name $pin] with $cell"
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $iterm disconnect
+  $iterm connect $output
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+# rounds of one cell a pin, each pin short of the target whose setup slack can pay for it
+proc block_hold_rounds {label pins rounds buffer setup_reserve target} {
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set short {}
+    foreach pin $pins {
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {$hold ne "" && $hold < $target && $setup > $setup_reserve} {
+        lappend short [list $pin [hold_fix_cell $buffer [expr {$target - $hold}] $setup]]
+      }
+    }
+    if {![llength $short]} {
+      break
+    }
+    foreach entry $short {
+      lassign $entry pin cell
+      block_hold_insert $pin $cell ${label}_${round}_$added
+      incr added
+    }
+    utl::report "block hold: $label round $round, [llength $short] cells"
+  }
+  set left 0
+  foreach pin $pins {
+    set hold [get_property $pin slack_min]
+    if {$hold ne "" && $hold < $target} {
+      incr left
+    }
+  }
+  utl::report "block hold: $label, $added cells, $left of [llength $pins] pins left under $target ps"
+}
