@@ -6,19 +6,19 @@ The design has two levels. The top, `jodhpur_rtu`, holds dispatch, the configura
 
 ![The top placed: four partitions mirrored round the 96 um strip, the node banks in the strip and the tag RAMs beyond them](doc/images/jodhpur_rtu_placed.png)
 
-The picture is the top after placement (run top-place-5), drawn by `scripts/layout_image.tcl` at 0.5 um per pixel; the power grid covers most of it. Its global-route congestion map after the clock tree, on the views of run partition-route-3 and with no overflow (run top-route-7, before the repair at global route), is `doc/images/jodhpur_rtu_congestion.png`, and the routed top (run top-route-7, 0.5 um per pixel) is `doc/images/jodhpur_rtu_routed.png`. The placed partition (run partition-place-2, pins along the north edge, register files in mirrored pairs along the south edge) is `doc/images/rtu_partition_placed.png`, and the routed partition (run partition-route-3, before its ECO stage, 0.2 um per pixel) is `doc/images/rtu_partition_routed.png`.
+The picture is the top after placement (run top-place-5), drawn by `scripts/layout_image.tcl` at 0.5 um per pixel; the power grid covers most of it. Its global-route congestion map after the clock tree, on the views of run partition-route-3 and with no overflow (run top-route-7, before the repair at global route), is `doc/images/jodhpur_rtu_congestion.png`, and the routed top (run top-route-7, 0.5 um per pixel) is `doc/images/jodhpur_rtu_routed.png`. The placed partition (run partition-place-2, pins along the north edge, register files in mirrored pairs along the south edge) is `doc/images/rtu_partition_placed.png`, and the routed partition after its ECO stage (run partition-eco-7, 0.2 um per pixel) is `doc/images/rtu_partition_routed.png`.
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each. Bench, coverage and mutant figures are from `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels on commit 06677b2's RTL and bench. The partition's routed figures come from one whole `signoff run signoff/rtu_partition.toml -D variant=base --record` (run on commit c1441ec) on the database of run partition-route-3 (flow of commit 06677b2), whose figures `runs/signoff.csv` now holds; it ends SIGNOFF OPEN with size, ir, slack, clocks and electrical open and 22 groups passing. The top's routed figures come from one whole `signoff run signoff/jodhpur_rtu.toml -D partition_views=build/flow/results/asap7/rtu_partition/base` on run top-route-7 (flow of commit 94b48a7, router stopped after seven iterations by `DETAILED_ROUTE_END_ITERATION=6` on the command line, 14 violations left), with the views, abstract and GDS of run partition-route-3; it ends SIGNOFF OPEN with routing, ir, lvs, slack, clocks, electrical and levels open and 22 groups passing, DRC and gate-level simulation among them, and was run with `--record`, so `runs/signoff.csv` holds its figures (result lines in `runs/excerpts/signoff_jodhpur_rtu_top_route_7.txt`). Flat timing, the IR sum, clock insertion and skew, SLVT share and the top floorplan check were run by the project's own scripts on the same two databases (commit eb5d52f). Nothing is signed off. Runs partition-route-4 and partition-route-5 tried a denser partition grid, which failed at global route and was put back; the ECO stage stopped in its router at both levels (runs partition-eco-5, partition-eco-6, top-eco-1), so the base variants stand in for the ECO variants as the hand-off set in every figure above.
+Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each. Bench, coverage and mutant figures are from `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels on commit 06677b2's RTL and bench. The partition's routed figures come from one whole `signoff run signoff/rtu_partition.toml -j 4 --record` (run on commit 0aa4241 with the pending list of this commit) on the ECO variant of run partition-eco-7 (flow of commit bd77cfe), the hand-off set, whose figures `runs/signoff.csv` now holds; it ends SIGNOFF OPEN with size, ir, slack and electrical open and 23 groups passing. The top's routed figures come from one whole `signoff run signoff/jodhpur_rtu.toml -D partition_views=build/flow/results/asap7/rtu_partition/base` on run top-route-7 (flow of commit 94b48a7, router stopped after seven iterations by `DETAILED_ROUTE_END_ITERATION=6` on the command line, 14 violations left), with the views, abstract and GDS of run partition-route-3; it ends SIGNOFF OPEN with routing, ir, lvs, slack, clocks, electrical and levels open and 22 groups passing, DRC and gate-level simulation among them, and was run with `--record`, so `runs/signoff.csv` holds its figures (result lines in `runs/excerpts/signoff_jodhpur_rtu_top_route_7.txt`). Flat timing, the IR sum, clock insertion and skew, SLVT share and the top floorplan check were run by the project's own scripts on the same two databases (commit eb5d52f). Nothing is signed off. Runs partition-route-4 and partition-route-5 tried a denser partition grid, which failed at global route and was put back; the ECO stage stopped in its router at both levels (runs partition-eco-5, partition-eco-6, top-eco-1), so the base variants stand in for the ECO variants as the hand-off set in every figure above.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 1.111 ns | partition: setup WNS -10.4 ps after placement; -48.0 ps at global route before its repair and -19.0 ps after it (functional mode, one clock gate enable class); -7.4 ps routed and extracted (5 endpoints, register file write data) | partition-place-2, partition-route-3 (sign-off) |
+| core clock at SS (0.63 V, 100 C) | 1.111 ns | partition: setup WNS -10.4 ps after placement; -48.0 ps at global route before its repair and -19.0 ps after it (functional mode, one clock gate enable class); -7.4 ps routed and extracted (5 endpoints, register file write data), -3.0 ps after the ECO stage (2 endpoints, the same class) | partition-place-2, partition-route-3, partition-eco-7 (sign-off) |
 | | | top: routed and extracted (run top-route-7, 14 router violations left), setup WNS -4.0 ps at SS (1 endpoint, a miss unit waiting clock gate enable; sign-off); +86.1 ps after placement, +4.5 ps at global route after its repair; before the bank row was spread, -30.3 ps at SS on run top-route-5 (tag RAM write data) | top-route-7 (sign-off), top-route-5 |
 | placed slack at this stage | within 5% of the period (-56 ps) | met at both levels | partition-place-2, top-place-5 |
-| hold | not negative at any corner | partition 0.0 ps after the tree with 6,585 hold buffers and +1.8 ps at FF at global route with 2,710 more; routed -5.3 ps at FF (38 endpoints) and -1.5 ps at TT (1); top routed and extracted -8.4 ps at SS (2 endpoints), -9.2 ps at TT (5), -18.5 ps at FF (183; top-route-7, sign-off), after 8,968 hold cells at the tree and 3,594 at global route, the kit's hold delay cells taken by shortfall (run top-route-5 needed 19,891 buffers and ended at -17.7 ps at FF) | partition-route-3 (sign-off), top-route-7 (sign-off), top-cts-5, top-route-5 |
-| clock insertion and skew | the top balances each partition's pin against its view | routed and extracted at SS: partition registers 271.4 / 335.2 / 374.4 ps (min / mean / max), skew 103.0 ps, register files 196.7 to 358.2 ps (partition-route-3); top `core_clk` registers 573.0 / 653.5 / 773.0 ps, skew 200.0 ps, partition clock pins 206.2 to 244.9 ps (no hold buffers in front of them now), memories 485.8 to 626.8 ps, `fabric_clk` 220.1 to 263.6 ps (top-route-7), all from `make clock-report` on the final databases; sign-off: partition 37 of 2,358 port registers up to 61.4 ps from the mean against 55.6 ps; top 291 of 698 up to 97.4 ps at SS | partition-route-3, top-route-7 (`make clock-report`, sign-off) |
+| hold | not negative at any corner | partition 0.0 ps after the tree with 6,585 hold buffers and +1.8 ps at FF at global route with 2,710 more; routed -5.3 ps at FF (38 endpoints) and -1.5 ps at TT (1); after the ECO stage -10.1 ps at SS, -10.7 ps at TT and -8.9 ps at FF (115 to 182 scan inputs between clock gate branches, partition-eco-7); top routed and extracted -8.4 ps at SS (2 endpoints), -9.2 ps at TT (5), -18.5 ps at FF (183; top-route-7, sign-off), after 8,968 hold cells at the tree and 3,594 at global route, the kit's hold delay cells taken by shortfall (run top-route-5 needed 19,891 buffers and ended at -17.7 ps at FF) | partition-route-3 (sign-off), top-route-7 (sign-off), top-cts-5, top-route-5 |
+| clock insertion and skew | the top balances each partition's pin against its view | routed and extracted at SS: partition registers 308.8 / 338.7 / 373.8 ps (min / mean / max), skew 64.9 ps, register files 194.5 to 358.2 ps after the ECO stage's clock gate balance (partition-eco-7; skew 103.0 ps in partition-route-3); top `core_clk` registers 573.0 / 653.5 / 773.0 ps, skew 200.0 ps, partition clock pins 206.2 to 244.9 ps (no hold buffers in front of them now), memories 485.8 to 626.8 ps, `fabric_clk` 220.1 to 263.6 ps (top-route-7), all from `make clock-report` on the final databases; sign-off: partition port registers within 55.6 ps of the mean at every corner after the ECO stage (61.4 ps before); top 291 of 698 up to 97.4 ps at SS | partition-eco-7, top-route-7 (`make clock-report`, sign-off) |
 | throughput, workload run | at least 3.96 nodes per cycle | 3.976 | bench (test=workload) |
 | virus run node rate | at least 3.96 nodes per cycle | 3.995 | bench (test=virus) |
 | per-ray loop | at most 12 cycles | 11 cycles, checked by an assertion in every run; 18 cycles a node for a lone ray including the cache | bench (test=directed) |
@@ -26,7 +26,7 @@ Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) wi
 | mutants | 26 of 30, 14 of 20 in control | top's draw 29 of 30 (96.7%), 19 of 20 in control (95%); the partition's draw 26 of 30 (86.7%, one more proved equivalent by the command), 16 of 20 in control (80%); five partition survivors answered by `make mutant-proofs` (one proved, four proved under stated conditions) | `signoff run --only mutants` |
 | partition cells | about 26,000 (limit 78,000 logic cells at synthesis) | 93,270 placed, 85,209 without buffers, ties and taps, 12,895 scan flops | partition-place-2 |
 | top's own cells | about 15,000 (limit 45,000) | 40,048 placed, 31,665 without buffers, ties and taps, 9,855 scan flops | top-place-8 |
-| SLVT share | at most 35% of cells | routed: partition 16.8%, top 7.2% (taps, ties, fill and decap not counted); placed: 19.5% and 9.4% | `make check-vt-share` on partition-route-3 and top-route-7; partition-place-2 and top-place-8 |
+| SLVT share | at most 35% of cells | routed: partition 16.6% (16.8% before the ECO stage), top 7.2% (taps, ties, fill and decap not counted); placed: 19.5% and 9.4% | `make check-vt-share` on partition-eco-7 and top-route-7; partition-place-2 and top-place-8 |
 | partition outline | about 1.4:1 at 56% | 192.9 x 139.1 um die, core 1.400:1, 56.1% | partition-place-2 |
 | partition pins | all on the north edge | all 734 signal pins on the north edge | partition-place-2 |
 | top outline and channels | channels at most 12 um, strip about 70 um | 398.1 x 376.4 um, channels 10.0 um, strip 96.1 um (raised for routing, see the specification) | top-place-5, `make check-top-floorplan` |
@@ -35,23 +35,22 @@ Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) wi
 | scan | four chains per partition, four at the top (three core, one fabric) | partition 4 chains of 3,223 to 3,224 flops, shifted at netlist level; top 3 x 2,574 on core_clk and 2,132 on fabric_clk | partition-place-2 (`make scan-shift`), top-place-8 |
 | protocol models | no error | fill protocol, lookup pipeline and reset handshake models pass, each planted fault caught | `make model` |
 | four-state run | no control output unknown after reset | 0 unknowns in 1,252 core and 1,112 fabric samples, as written and in mux form | `make xcheck` |
-| static IR drop at 1.25 times virus power | 3% shared: 0.4% partition, 2.0% top at the virus run's own power | partition 1.17% on VDD and 1.06% on VSS at the virus run's power, local to the ray store register files (average 0.23 mV), whose macro grid gives each file six M5-M6 crossings; top 3.73% on VDD and 4.04% on VSS at the partitions' supply pins, fed at the bump points on M9; sum at 1.25 times: 6.12% on VDD and 6.38% on VSS against 3% (`make ir-sum`) | partition-route-3 (sign-off), top-route-7 (sign-off) |
-| routing, DRC, LVS | sign-off | partition: 0 router violations after six passes (1 h 18 min on ten threads), antenna 0, sign-off routing and LVS PASS, sign-off DRC PASS; top: router stopped by an iteration limit after seven iterations (1 h 18 min on eight threads) with 14 violations in the crossbar gap, against 4,623 after five on the old bank row (top-route-5); sign-off's routing check fails on those 14 and LVS finds the 3 shorts among them; sign-off DRC PASS on the 304 of the die's 1,520 windows that its deck samples, with the markers of the rules that stock blocks break too left unjudged, as the command does | partition-route-3, top-route-7 |
-| netlist against RTL | equivalent | partition: equivalence, RTL and gate-level checks pass on the routed netlist (scan held off), and the bench passes on it from random starts | partition-route-3 (sign-off) |
+| static IR drop at 1.25 times virus power | 3% shared: 0.4% partition, 2.0% top at the virus run's own power | partition 1.17% on VDD and 1.06% on VSS at the virus run's power, local to the ray store register files (average 0.23 mV), whose macro grid gives each file six M5-M6 crossings; top 3.73% on VDD and 4.04% on VSS at the partitions' supply pins, fed at the bump points on M9; sum at 1.25 times: 6.12% on VDD and 6.38% on VSS against 3% (`make ir-sum`) | partition-eco-7 (sign-off), top-route-7 (sign-off) |
+| routing, DRC, LVS | sign-off | partition: 0 router violations after six passes (1 h 18 min on ten threads), antenna 0, and again 0 after the ECO stage's whole route from the guides (seven passes, 73.8 min on ten threads, partition-eco-7), sign-off routing and LVS PASS, sign-off DRC PASS; top: router stopped by an iteration limit after seven iterations (1 h 18 min on eight threads) with 14 violations in the crossbar gap, against 4,623 after five on the old bank row (top-route-5); sign-off's routing check fails on those 14 and LVS finds the 3 shorts among them; sign-off DRC PASS on the 304 of the die's 1,520 windows that its deck samples, with the markers of the rules that stock blocks break too left unjudged, as the command does | partition-route-3, partition-eco-7, top-route-7 |
+| netlist against RTL | equivalent | partition: equivalence, RTL and gate-level checks pass on the routed netlist after the ECO stage (scan held off), and the bench passes on it from random starts | partition-eco-7 (sign-off) |
 | flat timing | sign-off | both levels' routed netlists and SPEFs, four partition copies, 493,622 instances, port budgets counted from the top's own 7,749 `core_clk` registers as at sign-off, where the partitions are blocks: setup -10.7 ps at SS (TNS -71.5 ps, inside partition 1: register file write data, as the partition's own sign-off finds), +279.4 ps at FF, +217.6 ps at TT; hold -24.2 ps at SS, -33.1 ps at FF and -29.9 ps at TT, worst from `u_partition_2/node_req_valid` to a request queue clock gate enable, which sign-off reads at -18.5 ps at FF on the partition's timing view. Counted over all 59,365 registers, the partitions' included, the mean of `core_clk` read 545.4 ps against 643.3 ps at SS, which had put the input ports' hold at -103.4 ps (`make flat-timing FLAT_PARASITICS=spef`) | top-route-7 with partition-route-3 |
 
 ## Status
 
 The RTL is frozen at commit 6811a50 (see the specification, section RTL freeze): from there on, a change to `rtl/` names in its commit the report, review finding or failing test that calls for it.
 
-Closed: the specification, interface and design review documents; the full RTL at its planned structure (LANES = 4); the reference model and the exact double-precision traversal; the testbench, every run passing at both levels, with full line coverage and both levels' mutation bars met; the three protocol models; constraints for both levels and both modes; both levels placed within the stage's slack target; the scan chains of both levels, each chain end through a port buffer; the four-state run; the project's own checks, each with its fault case; the hand-off view writer and `make signoff`; the partition rebuilt from its sources and routed with its repair at global route (0 router and antenna violations), and one whole sign-off run on it with its figures recorded, in which equivalence, the RTL and gate-level checks, the bench on the netlist, power, LVS, routing, placement, grid, structure, parasitics, corners, crossings, macros, constraints and coverage pass. The top routed to 14 router violations, extracted and streamed to GDS on the partition's views, and one whole sign-off run on it; flat timing and the two-level IR sum run on both routed levels.
+Closed: the specification, interface and design review documents; the full RTL at its planned structure (LANES = 4); the reference model and the exact double-precision traversal; the testbench, every run passing at both levels, with full line coverage and both levels' mutation bars met; the three protocol models; constraints for both levels and both modes; both levels placed within the stage's slack target; the scan chains of both levels, each chain end through a port buffer; the four-state run; the project's own checks, each with its fault case; the hand-off view writer and `make signoff`; the partition rebuilt from its sources and routed with its repair at global route (0 router and antenna violations), the ECO stage on it with a whole route from the guides (0 router violations) and the tree step's clock gate balance, which closes the port register skew, its hand-off views, and one whole sign-off run on the result with its figures recorded, in which clocks, equivalence, the RTL and gate-level checks, the bench on the netlist, power, LVS, routing, placement, grid, structure, parasitics, corners, crossings, macros, constraints and coverage pass. The top routed to 14 router violations, extracted and streamed to GDS on the partition's views, and one whole sign-off run on it; flat timing and the two-level IR sum run on both routed levels.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Partition timing, routed and extracted (run partition-route-3): setup -7.4 ps at SS on five register file data pins, hold -5.3 ps at FF on 38 scan inputs and -1.5 ps at TT. The ECO stage repairs them on estimates (571 cells, setup -2.4 ps on one clock gate enable, hold +5.0 ps at FF), but its incremental route stops on DRT-1231 at a pin beside the new cells, about an hour a try (run partition-eco-5); a free site beside each new cell did not remove the 149 M1 spacing violations that precede it (run partition-eco-6). The stage now routes the whole partition again from its guides after the change, not yet run; so the ECO variant, which is the hand-off set, has no database and no views yet, and `make signoff` from a clean checkout stops at that stage.
-- Partition slew: 82 scan enable pins up to 0.383 ns against 0.32 at SS, from `repair_design` at global route with `scan_en` held at 0. With `scan_en` free the ECO stage found 6 nets over and buffered them, in the run whose router did not finish.
-- Partition port register skew: 37 of 2,358 port registers up to 61.4 ps from the mean against 55.6 ps. All sit behind the clock gate `u_control/g_buffer[3]`, which the tree hangs on an early leaf (152.9 ps against about 218.7 ps for its seven siblings at SS). The tree hook now puts a buffer at the clock pin of every gate whose registers read more than 20 ps ahead of the mean (`flow/common/clock_balance.tcl`); on the tree of run partition-route-4 it buffered seven gates and left the earliest 18.4 ps ahead, but no routed database has the step yet.
-- Partition IR drop: 1.17% on VDD against its 0.4% share, at the ray store register files, and 0.6% at clock buffer clusters. Sign-off's current report shows each 5.6 mW file fed by two M5 straps with three M5-M6 crossings each (1.0 to 1.66 mA a crossing). A grid with M5 and M6 at a 2.7 um pitch and the files' straps at 1.2 um had no overflow at the first global route, but the route of the nets repaired at global route stopped on congestion (GRT-0232) at a 10 ps hold target (run partition-route-4) and at 5 ps (run partition-route-5), so the grid is back as routed; and the hand-off views and the top still come from run partition-route-3.
+- Partition timing after the ECO stage (run partition-eco-7): setup -3.0 ps at SS on two register file data pins; hold -10.1 ps at SS, -10.7 ps at TT and -8.9 ps at FF on 115 to 182 scan inputs between clock gate branches. The stage's clock gate balance put three buffers in front of `u_control/g_buffer[3]`, timed on the extraction with no wire on their nets, and the routed branch came out about 26 ps later than the hold repair that followed assumed. A second round of the stage on this database, timed on its own extraction, is not yet run. The stage now routes the whole partition again from its guides, which reached 0 router violations in 74 minutes where the incremental route stopped on DRT-1231 (runs partition-eco-5, partition-eco-6).
+- Partition slew: 28 scan enable pins up to 0.334 ns against 0.32 at SS (34 at FF up to 0.361 ns), where the stage's design repair with `scan_en` free had buffered the 6 nets it found over on the previous extraction (82 pins up to 0.383 ns before the stage).
+- Partition IR drop: 1.17% on VDD against its 0.4% share, at the ray store register files, and 0.6% at clock buffer clusters. Sign-off's current report shows each 5.6 mW file fed by two M5 straps with three M5-M6 crossings each (1.0 to 1.66 mA a crossing). A grid with M5 and M6 at a 2.7 um pitch and the files' straps at 1.2 um had no overflow at the first global route, but the route of the nets repaired at global route stopped on congestion (GRT-0232) at a 10 ps hold target (run partition-route-4) and at 5 ps (run partition-route-5), so the grid is back as routed.
 - The partition is 3.3 times the planned 26,000 cells and over the locked 78,000-cell synthesis bar; the top's own logic is about twice its estimate.
 - The top (run top-route-7): with the crossbar gap between the inner banks widened from 20 to 36 um and the bank channels from 12 to 16 um, and hold repaired with the kit's delay cells (12,562 hold cells in place of 19,891), the router reached 14 violations after seven iterations, all in the crossbar gap, against 4,623 after five before. Sign-off on it: setup -4.0 ps at SS on one endpoint, hold -18.5 ps at FF on 183 endpoints (-8.4 ps at SS, -9.2 ps at TT), 59 slew pins at SS up to 1.042 ns on the `scan_mode` port's net, which the flow holds by case analysis and so never buffers, clock slew up to 155.9 ps at TT on 58 clock pins and port register skew 97.4 ps at SS, LVS with 3 shorts and routing with the 14 violations, IR drop 3.73% on VDD and 4.04% on VSS against the top's 2.0%; its DRC and gate-level simulation pass. The top's ECO stage (`make top-eco`, run top-eco-1) closes setup and hold on estimates with 750 cells, but its router stops on DRT-1231 as the partition's does. The register skew on the top's tree (200.0 ps at SS) is traced to long third-level nets on the strip's east half and the miss unit's gated branches; two tree settings did not move it (run top-cts-5).
 - The two levels' IR drops add to 6.12% on VDD and 6.38% on VSS at 1.25 times the virus power, against 3% (`make ir-sum`).
