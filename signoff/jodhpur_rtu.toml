@@ -3,8 +3,10 @@ design = "designs/jodhpur_rtu.json"
 patience = 4
 
 # the partition's hand-off views: the routed partition after its ECO stage
+# the top's hand-off set is the routed top after its ECO stage; -D top_variant=base judges the route before it
 [vars]
 partition_views = "build/flow/results/asap7/rtu_partition/eco"
+top_variant = "eco"
 
 # the virus run's steady window, as the run prints it
 [power]
@@ -13,8 +15,8 @@ to_ns = "virus_window_end_ns"
 
 [files]
 synth = "build/flow_top/results/asap7/jodhpur_rtu/base/1_2_yosys.v"
-odb = "build/flow_top/results/asap7/jodhpur_rtu/base/6_final.odb"
-gds = "build/flow_top/results/asap7/jodhpur_rtu/base/6_final.gds"
+odb = "build/flow_top/results/asap7/jodhpur_rtu/$top_variant/6_final.odb"
+gds = "build/flow_top/results/asap7/jodhpur_rtu/$top_variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -66,6 +66,11 @@ proc block_hold_insert {pin cell name} {
   if {$iterm eq "NULL" || $net eq "NULL" || $master eq "NULL"} {
     error "block hold: cannot buffer [get_full_name $pin] with $cell"
   }
+  # a name that an earlier round left on the database gets a suffix
+  set base $name
+  for {set suffix 1} {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {incr suffix} {
+    set name ${base}_$suffix
+  }
   set buffer [odb::dbInst_create $block $master $name]
   set output [odb::dbNet_create $block ${name}_net]
   $iterm disconnect

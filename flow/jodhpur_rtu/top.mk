@@ -76,22 +76,41 @@ TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_BLOCK_HOLD_TARGET ?= 20
 TOP_ECO_PATCH = $(CURDIR)/flow/jodhpur_rtu/eco_patch.tcl
 
-.PHONY: top-eco
+TOP_ECO_DEPENDS = $(TOP_ECO_SDC) $(TOP_ECO_PATCH) $(CURDIR)/flow/common/eco.tcl $(CURDIR)/flow/common/hold_fix.tcl \
+  $(CURDIR)/flow/common/block_hold.tcl
+
+# one round of the stage: flow variant, source database and SPEF, whole route (1) or incremental (0)
+define TOP_ECO_ROUND
+	rm -f $(TOP_WORK)/results/asap7/jodhpur_rtu/$(1)/6_1_fill.odb $(TOP_WORK)/results/asap7/jodhpur_rtu/$(1)/6_1_fill.sdc \
+	  $(TOP_WORK)/results/asap7/jodhpur_rtu/$(1)/6_final.*
+	$(TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE=$(2) ECO_SPEF=$(3) ECO_PATCH=$(TOP_ECO_PATCH) ECO_SDC="$(TOP_ECO_SDC)" \
+	  HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_REROUTE_ALL=$(4) ECO_FREE_PORTS="scan_en scan_mode" \
+	  ECO_BLOCK_HOLD_TARGET=$(TOP_ECO_BLOCK_HOLD_TARGET)
+	test -s $(TOP_WORK)/results/asap7/jodhpur_rtu/$(1)/6_1_fill.odb
+	cp $(TOP_WORK)/results/asap7/jodhpur_rtu/$(1)/6_1_fill.sdc $(TOP_WORK)/results/asap7/jodhpur_rtu/$(1)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+	test -s $(TOP_WORK)/results/asap7/jodhpur_rtu/$(1)/6_final.spef
+	test -s $(TOP_WORK)/results/asap7/jodhpur_rtu/$(1)/6_final.gds
+endef
+
+.PHONY: top-eco top-eco-2
 
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_SOURCE) $(TOP_ECO_SPEF) $(TOP_ECO_SDC) $(TOP_ECO_PATCH) $(CURDIR)/flow/common/eco.tcl $(CURDIR)/flow/common/hold_fix.tcl \
-  $(CURDIR)/flow/common/block_hold.tcl
-	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.*
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE=$(TOP_ECO_SOURCE) ECO_SPEF=$(TOP_ECO_SPEF) ECO_PATCH=$(TOP_ECO_PATCH) ECO_SDC="$(TOP_ECO_SDC)" \
-	  HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_REROUTE_ALL=1 ECO_FREE_PORTS="scan_en scan_mode" \
-	  ECO_BLOCK_HOLD_TARGET=$(TOP_ECO_BLOCK_HOLD_TARGET)
-	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
-	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
-	test -s $(TOP_ECO_RESULTS)/6_final.spef
-	test -s $(TOP_ECO_RESULTS)/6_final.gds
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_SOURCE) $(TOP_ECO_SPEF) $(TOP_ECO_DEPENDS)
+	$(call TOP_ECO_ROUND,eco,$(TOP_ECO_SOURCE),$(TOP_ECO_SPEF),1)
+
+# a second round on the first one's database, timed on its own extraction and routed incrementally
+# The first round's repair was timed on the routed top's extraction, where the moved clock leaf buffers
+# keep their old wires; routed, the east result return branch came out up to 121 ps slower at one leaf
+# buffer at FF and left 23 hold endpoints down to -59.4 ps (run top-eco-2).
+TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/jodhpur_rtu/eco2
+
+top-eco-2: $(TOP_ECO2_RESULTS)/6_final.gds
+
+$(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_DEPENDS)
+	$(call TOP_ECO_ROUND,eco2,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_ECO_RESULTS)/6_final.spef,0)
 
 $(TOP_ECO_SOURCE) $(TOP_ECO_SPEF) &:
 	$(MAKE) top-final
