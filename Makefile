@@ -96,18 +96,18 @@ SIGNOFF_OUT := $(CURDIR)/build/signoff
 signoff-partition: partition-views
 	signoff run signoff/rtu_partition.toml --out $(SIGNOFF_OUT)/rtu_partition
 
-# the top's hand-off set is its ECO variant, on the partition's hand-off views
-signoff-top: top-eco
+# the top's hand-off set is the second round of its ECO stage, on the partition's hand-off views
+signoff-top: top-eco-2
 	signoff run signoff/jodhpur_rtu.toml --out $(SIGNOFF_OUT)/jodhpur_rtu
 
 signoff: signoff-partition
 	$(MAKE) signoff-top
 	$(MAKE) scan-shift SCAN_DATABASE=$(PARTITION_FINAL)/6_final.odb
-	$(MAKE) checks CHECKS_TOP_RESULTS=$(TOP_ECO_RESULTS) FLOORPLAN_TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb \
+	$(MAKE) checks CHECKS_TOP_RESULTS=$(TOP_ECO2_RESULTS) FLOORPLAN_TOP_ODB=$(TOP_ECO2_RESULTS)/6_final.odb \
 	  FLOORPLAN_PARTITION_ODB=$(PARTITION_FINAL)/6_final.odb \
-	  VT_PARTITION_ODB=$(PARTITION_FINAL)/6_final.odb VT_TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb FLAT_PARASITICS=spef \
+	  VT_PARTITION_ODB=$(PARTITION_FINAL)/6_final.odb VT_TOP_ODB=$(TOP_ECO2_RESULTS)/6_final.odb FLAT_PARASITICS=spef \
 	  CLOCK_PARTITION_ODB=$(PARTITION_FINAL)/6_final.odb CLOCK_PARTITION_SPEF=$(PARTITION_FINAL)/6_final.spef \
-	  CLOCK_TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb CLOCK_TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef
+	  CLOCK_TOP_ODB=$(TOP_ECO2_RESULTS)/6_final.odb CLOCK_TOP_SPEF=$(TOP_ECO2_RESULTS)/6_final.spef
 
 # protocol models
 model:

@@ -33,3 +33,4 @@ top-route-7,jodhpur_rtu,94b48a7,"from the floorplan with the bank row spread: tr
 top-eco-1,jodhpur_rtu,eb5d52f,"ECO stage on run top-route-7; router stopped on DRT-1231 in its first attempt, second attempt stopped by hand","+1.7 (estimates, before routing)",0.0,"+11.5 / +5.0 (estimates)",not recorded,"742 router violations after iteration 1",not recorded,not recorded,not recorded
 partition-eco-7,rtu_partition,bd77cfe,"ECO stage with clock gate balance, hold repair and a whole detailed route from the guides; views and two whole sign-off runs",-3.0 (sign-off),-3.1,"-10.1 / -8.9 (sign-off)",not recorded,0 router violations,14642 (sign-off),not recorded,not recorded
 top-eco-2,jodhpur_rtu,0aa4241,"ECO stage: clock leaf buffers moved, scan controls free for the design repair, hold with a 20 ps target on the partitions' endpoints, whole detailed route from the guides; whole sign-off",-2.2 (sign-off),-2.2,"-17.6 / -59.4 (sign-off)",not recorded,0 router violations,not recorded,"52,400 logic cells counted by the SLVT check",not recorded
+top-eco-3,jodhpur_rtu,0cef9cc,"second ECO round on run top-eco-2, timed on its extraction, incremental detailed route; whole sign-off",met (sign-off),0.0,"met / -1.6 (sign-off)",not recorded,0 router violations,not recorded,not recorded,not recorded

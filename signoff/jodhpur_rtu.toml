@@ -3,10 +3,11 @@ design = "designs/jodhpur_rtu.json"
 patience = 4
 
 # the partition's hand-off views: the routed partition after its ECO stage
-# the top's hand-off set is the routed top after its ECO stage; -D top_variant=base judges the route before it
+# the top's hand-off set is the routed top after the second round of its ECO stage; -D top_variant=eco or base
+# judges the first round or the route before it
 [vars]
 partition_views = "build/flow/results/asap7/rtu_partition/eco"
-top_variant = "eco"
+top_variant = "eco2"
 
 # the virus run's steady window, as the run prints it
 [power]
