@@ -24,6 +24,18 @@ Figures
    eco after, slow: setup 1.9 ps (tns 0.0), hold 11.3 ps (tns 0.0)
    eco after, fast: setup 281.0 ps (tns 0.0), hold -1.6 ps (tns -1.6)
 
+Sign-off (``-j 14``, 31 minutes): SIGNOFF OPEN, 24 groups passing, open on ir, slack, clocks, electrical and levels (result lines in ``runs/excerpts/signoff_jodhpur_rtu_top_eco_3.txt``):
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.001627 ns, u_result_return.east_valid to u_result_return.east_data[81]/SI; 1 of 23251 endpoints miss
+   fail slew/func/SS: 17 pins over; worst _53483_/Y 0.348 ns (at most 0.32)
+   fail port_skew/func/SS/core_clk: 0.096934 ns (at most 0.05555); 277 of 698 port registers over
+   fail slew/func/TT (clocks): 116.39 ps (at most 60), u_result_return.east_data[10]/CLK; 12 of 9891 pins over
+   fail drop/VDD: 3.7334 % (at most 2), 26.1 mV at u_partition_0
+
+Own checks on the result: ``make clock-report`` at SS, ``core_clk`` registers 572.4 / 653.0 / 771.9 ps (skew 199.5 ps); SLVT 6.9%; the top floorplan check passes; flat timing's worst paths all lie inside the partition copies (setup -6.3 ps at SS, hold -10.1 / -8.9 / -10.7 ps at SS / FF / TT); the IR sum 6.12% / 6.38% against 3%.
+
 Diagnosis
 ---------
 

@@ -6,19 +6,19 @@ The design has two levels. The top, `jodhpur_rtu`, holds dispatch, the configura
 
 ![The top placed: four partitions mirrored round the 96 um strip, the node banks in the strip and the tag RAMs beyond them](doc/images/jodhpur_rtu_placed.png)
 
-The picture is the top after placement (run top-place-5), drawn by `scripts/layout_image.tcl` at 0.5 um per pixel; the power grid covers most of it. Its global-route congestion map after the clock tree, on the views of run partition-route-3 and with no overflow (run top-route-7, before the repair at global route), is `doc/images/jodhpur_rtu_congestion.png`, and the routed top after its ECO stage (run top-eco-2, 0.5 um per pixel) is `doc/images/jodhpur_rtu_routed.png`. The placed partition (run partition-place-2, pins along the north edge, register files in mirrored pairs along the south edge) is `doc/images/rtu_partition_placed.png`, and the routed partition after its ECO stage (run partition-eco-7, 0.2 um per pixel) is `doc/images/rtu_partition_routed.png`.
+The picture is the top after placement (run top-place-5), drawn by `scripts/layout_image.tcl` at 0.5 um per pixel; the power grid covers most of it. Its global-route congestion map after the clock tree, on the views of run partition-route-3 and with no overflow (run top-route-7, before the repair at global route), is `doc/images/jodhpur_rtu_congestion.png`, and the routed top after the second round of its ECO stage (run top-eco-3, 0.5 um per pixel) is `doc/images/jodhpur_rtu_routed.png`. The placed partition (run partition-place-2, pins along the north edge, register files in mirrored pairs along the south edge) is `doc/images/rtu_partition_placed.png`, and the routed partition after its ECO stage (run partition-eco-7, 0.2 um per pixel) is `doc/images/rtu_partition_routed.png`.
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each. Bench, coverage and mutant figures are from `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels on commit 06677b2's RTL and bench. The partition's routed figures come from one whole `signoff run signoff/rtu_partition.toml -j 4 --record` (run on commit 0aa4241 with the pending list of this commit) on the ECO variant of run partition-eco-7 (flow of commit bd77cfe), the hand-off set, whose figures `runs/signoff.csv` now holds; it ends SIGNOFF OPEN with size, ir, slack and electrical open and 23 groups passing. The top's routed figures come from one whole `signoff run signoff/jodhpur_rtu.toml -j 12 --record` on the ECO variant of run top-eco-2 (flow of commit 0aa4241, the top's hand-off set), with the views, abstract and GDS of run partition-eco-7; it ends SIGNOFF FAIL with 22 groups passing, DRC and gate-level simulation among them, open on ir, slack, clocks, electrical and levels, and failed on routing and LVS only by the pending rows for the 14 violations and 3 shorts of run top-route-7, which its clean route left stale (removed since, every other item of both groups passing); `runs/signoff.csv` holds its figures (result lines in `runs/excerpts/signoff_jodhpur_rtu_top_eco_2.txt`). Flat timing, the IR sum, clock insertion and skew, SLVT share and the top floorplan check were run by the project's own scripts on the same two databases (commit 0cfe44b). Nothing is signed off. Runs partition-route-4 and partition-route-5 tried a denser partition grid, which failed at global route and was put back. The ECO stage's incremental route stopped on DRT-1231 at both levels (runs partition-eco-5, partition-eco-6, top-eco-1); with a whole route from the guides both levels' ECO variants route clean (runs partition-eco-7, top-eco-2) and are the hand-off set.
+Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each. Bench, coverage and mutant figures are from `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels on commit 06677b2's RTL and bench. The partition's routed figures come from one whole `signoff run signoff/rtu_partition.toml -j 4 --record` (run on commit 0aa4241 with the pending list of commit 7f9abf9) on the ECO variant of run partition-eco-7 (flow of commit bd77cfe), the hand-off set, whose figures `runs/signoff.csv` now holds; it ends SIGNOFF OPEN with size, ir, slack and electrical open and 23 groups passing. The top's routed figures come from one whole `signoff run signoff/jodhpur_rtu.toml -j 14 --record` (on commit 0cef9cc with the pending list and sign-off configuration of commit abe9d81) on the second round of the top's ECO stage, run top-eco-3 (variant `eco2`, the top's hand-off set), with the views, abstract and GDS of run partition-eco-7; it ends SIGNOFF OPEN with ir, slack, clocks, electrical and levels open and 24 groups passing, routing, LVS, DRC and gate-level simulation among them; `runs/signoff.csv` holds its figures (result lines in `runs/excerpts/signoff_jodhpur_rtu_top_eco_3.txt`). The first round, run top-eco-2, routed clean too and was signed off once (`runs/excerpts/signoff_jodhpur_rtu_top_eco_2.txt`). Flat timing, the IR sum, clock insertion and skew, SLVT share and the top floorplan check were run by the project's own scripts on the final databases of runs top-eco-3 and partition-eco-7. Nothing is signed off. Runs partition-route-4 and partition-route-5 tried a denser partition grid, which failed at global route and was put back. The ECO stage's incremental route stopped on DRT-1231 at both levels (runs partition-eco-5, partition-eco-6, top-eco-1); with a whole route from the guides both levels' ECO variants route clean (runs partition-eco-7, top-eco-2), and the top's second round, routed incrementally with few changed nets, did too (run top-eco-3); the partition's `eco` and the top's `eco2` variants are the hand-off set.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS (0.63 V, 100 C) | 1.111 ns | partition: setup WNS -10.4 ps after placement; -48.0 ps at global route before its repair and -19.0 ps after it (functional mode, one clock gate enable class); -7.4 ps routed and extracted (5 endpoints, register file write data), -3.0 ps after the ECO stage (2 endpoints, the same class) | partition-place-2, partition-route-3, partition-eco-7 (sign-off) |
-| | | top: after the ECO stage (run top-eco-2), setup WNS -2.2 ps at SS (1 endpoint, a miss unit waiting clock gate enable; sign-off); routed before it -4.0 ps (run top-route-7, 14 router violations left); +86.1 ps after placement, +4.5 ps at global route after its repair; before the bank row was spread, -30.3 ps at SS on run top-route-5 (tag RAM write data) | top-eco-2 (sign-off), top-route-7, top-route-5 |
+| | | top: met at every corner after the second ECO round (run top-eco-3, sign-off); -2.2 ps after the first (top-eco-2, one miss unit waiting clock gate enable) and -4.0 ps routed before it (run top-route-7, 14 router violations left); +86.1 ps after placement, +4.5 ps at global route after its repair; before the bank row was spread, -30.3 ps at SS on run top-route-5 (tag RAM write data) | top-eco-3 (sign-off), top-eco-2, top-route-7, top-route-5 |
 | placed slack at this stage | within 5% of the period (-56 ps) | met at both levels | partition-place-2, top-place-5 |
-| hold | not negative at any corner | partition 0.0 ps after the tree with 6,585 hold buffers and +1.8 ps at FF at global route with 2,710 more; routed -5.3 ps at FF (38 endpoints) and -1.5 ps at TT (1); after the ECO stage -10.1 ps at SS, -10.7 ps at TT and -8.9 ps at FF (115 to 182 scan inputs between clock gate branches, partition-eco-7); top after the ECO stage -17.6 ps at SS (2 endpoints), -44.8 ps at TT (6), -59.4 ps at FF (23), all `east_data` registers behind the clock leaf buffers that the stage moved (top-eco-2, sign-off); routed before it -8.4 ps at SS, -9.2 ps at TT, -18.5 ps at FF (183; top-route-7), after 8,968 hold cells at the tree and 3,594 at global route, the kit's hold delay cells taken by shortfall (run top-route-5 needed 19,891 buffers and ended at -17.7 ps at FF) | partition-eco-7 (sign-off), top-eco-2 (sign-off), top-route-7, top-cts-5, top-route-5 |
-| clock insertion and skew | the top balances each partition's pin against its view | routed and extracted at SS: partition registers 308.8 / 338.7 / 373.8 ps (min / mean / max), skew 64.9 ps, register files 194.5 to 358.2 ps after the ECO stage's clock gate balance (partition-eco-7; skew 103.0 ps in partition-route-3); top `core_clk` registers 572.9 / 652.9 / 771.8 ps, skew 198.9 ps, partition clock pins 205.6 to 243.2 ps, memories 485.1 to 625.6 ps, `fabric_clk` 220.8 to 259.7 ps (top-eco-2), all from `make clock-report` on the final databases; sign-off: partition port registers within 55.6 ps of the mean at every corner after the ECO stage (61.4 ps before); top 278 of 698 up to 97.2 ps at SS, and clock slew 116.5 ps against 60 at TT on 12 `east_data` clock pins (155.9 ps on 58 before the stage moved their leaf buffers) | partition-eco-7, top-eco-2 (`make clock-report`, sign-off) |
+| hold | not negative at any corner | partition 0.0 ps after the tree with 6,585 hold buffers and +1.8 ps at FF at global route with 2,710 more; routed -5.3 ps at FF (38 endpoints) and -1.5 ps at TT (1); after the ECO stage -10.1 ps at SS, -10.7 ps at TT and -8.9 ps at FF (115 to 182 scan inputs between clock gate branches, partition-eco-7); top after the second ECO round met at SS and TT, -1.6 ps at FF on 1 endpoint (an `east_data` scan input; top-eco-3, sign-off); after the first round -17.6 ps at SS, -44.8 ps at TT, -59.4 ps at FF (23 `east_data` registers behind the clock leaf buffers that the round moved, top-eco-2); routed before it -8.4 ps at SS, -9.2 ps at TT, -18.5 ps at FF (183; top-route-7), after 8,968 hold cells at the tree and 3,594 at global route, the kit's hold delay cells taken by shortfall (run top-route-5 needed 19,891 buffers and ended at -17.7 ps at FF) | partition-eco-7 (sign-off), top-eco-3 (sign-off), top-eco-2, top-route-7, top-cts-5, top-route-5 |
+| clock insertion and skew | the top balances each partition's pin against its view | routed and extracted at SS: partition registers 308.8 / 338.7 / 373.8 ps (min / mean / max), skew 64.9 ps, register files 194.5 to 358.2 ps after the ECO stage's clock gate balance (partition-eco-7; skew 103.0 ps in partition-route-3); top `core_clk` registers 572.4 / 653.0 / 771.9 ps, skew 199.5 ps, partition clock pins 205.5 to 243.2 ps, memories 485.0 to 625.5 ps, `fabric_clk` 221.0 to 259.9 ps (top-eco-3), all from `make clock-report` on the final databases; sign-off: partition port registers within 55.6 ps of the mean at every corner after the ECO stage (61.4 ps before); top 277 of 698 up to 96.9 ps at SS, and clock slew 116.4 ps against 60 at TT on 12 `east_data` clock pins (155.9 ps on 58 before the ECO stage moved their leaf buffers) | partition-eco-7, top-eco-3 (`make clock-report`, sign-off) |
 | throughput, workload run | at least 3.96 nodes per cycle | 3.976 | bench (test=workload) |
 | virus run node rate | at least 3.96 nodes per cycle | 3.995 | bench (test=virus) |
 | per-ray loop | at most 12 cycles | 11 cycles, checked by an assertion in every run; 18 cycles a node for a lone ray including the cache | bench (test=directed) |
@@ -26,7 +26,7 @@ Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) wi
 | mutants | 26 of 30, 14 of 20 in control | top's draw 29 of 30 (96.7%), 19 of 20 in control (95%); the partition's draw 26 of 30 (86.7%, one more proved equivalent by the command), 16 of 20 in control (80%); five partition survivors answered by `make mutant-proofs` (one proved, four proved under stated conditions) | `signoff run --only mutants` |
 | partition cells | about 26,000 (limit 78,000 logic cells at synthesis) | 93,270 placed, 85,209 without buffers, ties and taps, 12,895 scan flops | partition-place-2 |
 | top's own cells | about 15,000 (limit 45,000) | 40,048 placed, 31,665 without buffers, ties and taps, 9,855 scan flops | top-place-8 |
-| SLVT share | at most 35% of cells | routed: partition 16.6% (16.8% before the ECO stage), top 6.9% (7.2% before the ECO stage; taps, ties, fill and decap not counted); placed: 19.5% and 9.4% | `make check-vt-share` on partition-eco-7 and top-eco-2; partition-place-2 and top-place-8 |
+| SLVT share | at most 35% of cells | routed: partition 16.6% (16.8% before the ECO stage), top 6.9% (7.2% before the ECO stage; taps, ties, fill and decap not counted); placed: 19.5% and 9.4% | `make check-vt-share` on partition-eco-7 and top-eco-3; partition-place-2 and top-place-8 |
 | partition outline | about 1.4:1 at 56% | 192.9 x 139.1 um die, core 1.400:1, 56.1% | partition-place-2 |
 | partition pins | all on the north edge | all 734 signal pins on the north edge | partition-place-2 |
 | top outline and channels | channels at most 12 um, strip about 70 um | 398.1 x 376.4 um, channels 10.0 um, strip 96.1 um (raised for routing, see the specification) | top-place-5, `make check-top-floorplan` |
@@ -35,10 +35,10 @@ Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) wi
 | scan | four chains per partition, four at the top (three core, one fabric) | partition 4 chains of 3,223 to 3,224 flops, shifted at netlist level; top 3 x 2,574 on core_clk and 2,132 on fabric_clk | partition-place-2 (`make scan-shift`), top-place-8 |
 | protocol models | no error | fill protocol, lookup pipeline and reset handshake models pass, each planted fault caught | `make model` |
 | four-state run | no control output unknown after reset | 0 unknowns in 1,252 core and 1,112 fabric samples, as written and in mux form | `make xcheck` |
-| static IR drop at 1.25 times virus power | 3% shared: 0.4% partition, 2.0% top at the virus run's own power | partition 1.17% on VDD and 1.06% on VSS at the virus run's power, local to the ray store register files (average 0.23 mV), whose macro grid gives each file six M5-M6 crossings; top 3.73% on VDD and 4.04% on VSS at the partitions' supply pins, fed at the bump points on M9; sum at 1.25 times: 6.12% on VDD and 6.38% on VSS against 3% (`make ir-sum`) | partition-eco-7 (sign-off), top-eco-2 (sign-off) |
-| routing, DRC, LVS | sign-off | partition: 0 router violations after six passes (1 h 18 min on ten threads), antenna 0, and again 0 after the ECO stage's whole route from the guides (seven passes, 73.8 min on ten threads, partition-eco-7), sign-off routing and LVS PASS, sign-off DRC PASS; top: 0 router violations and 0 antenna after the ECO stage's whole route from the guides (nine passes, 83 min on eight threads, top-eco-2), where the first route had stopped by an iteration limit with 14 violations in the crossbar gap (top-route-7; 4,623 on the old bank row, top-route-5); sign-off's routing and LVS items pass on it; sign-off DRC PASS on the 304 of the die's 1,520 windows that its deck samples, with the markers of the rules that stock blocks break too left unjudged, as the command does | partition-eco-7, top-eco-2, top-route-7 |
+| static IR drop at 1.25 times virus power | 3% shared: 0.4% partition, 2.0% top at the virus run's own power | partition 1.17% on VDD and 1.06% on VSS at the virus run's power, local to the ray store register files (average 0.23 mV), whose macro grid gives each file six M5-M6 crossings; top 3.73% on VDD and 4.04% on VSS at the partitions' supply pins, fed at the bump points on M9; sum at 1.25 times: 6.12% on VDD and 6.38% on VSS against 3% (`make ir-sum`) | partition-eco-7 (sign-off), top-eco-3 (sign-off) |
+| routing, DRC, LVS | sign-off | partition: 0 router violations after six passes (1 h 18 min on ten threads), antenna 0, and again 0 after the ECO stage's whole route from the guides (seven passes, 73.8 min on ten threads, partition-eco-7), sign-off routing and LVS PASS, sign-off DRC PASS; top: 0 router violations and 0 antenna after the ECO stage's whole route from the guides (nine passes, 83 min on eight threads, top-eco-2) and again after the second round's incremental route (five passes, 43 min, top-eco-3), where the first route had stopped by an iteration limit with 14 violations in the crossbar gap (top-route-7; 4,623 on the old bank row, top-route-5); sign-off's routing and LVS items pass on it; sign-off DRC PASS on the 304 of the die's 1,520 windows that its deck samples, with the markers of the rules that stock blocks break too left unjudged, as the command does | partition-eco-7, top-eco-3, top-eco-2, top-route-7 |
 | netlist against RTL | equivalent | partition: equivalence, RTL and gate-level checks pass on the routed netlist after the ECO stage (scan held off), and the bench passes on it from random starts | partition-eco-7 (sign-off) |
-| flat timing | sign-off | both levels' routed netlists and SPEFs after their ECO stages, four partition copies, port budgets counted from the top's own 7,749 `core_clk` registers as at sign-off, where the partitions are blocks: setup -6.3 ps at SS (TNS -58.8 ps, inside partition 1: register file write data, as the partition's own sign-off finds), +279.2 ps at FF, +219.0 ps at TT; hold -17.6 ps at SS, -59.4 ps at FF and -44.8 ps at TT on the top's `east_data` registers, as sign-off finds, then the partition's scan inputs (-10.1 ps at SS). Before the ECO stages the paths from the partitions' outputs read 14.6 ps worse here than sign-off read them on the partition's view (-33.1 against -18.5 ps at FF, top-route-7 with partition-route-3); with their 20 ps target they are no longer among the worst. Counted over all 59,365 registers, the partitions' included, the mean of `core_clk` read 547.6 ps against 642.7 ps at SS (`make flat-timing FLAT_PARASITICS=spef`) | top-eco-2 with partition-eco-7 |
+| flat timing | sign-off | both levels' routed netlists and SPEFs after their ECO stages, four partition copies, 500,162 instances, port budgets counted from the top's own 7,749 `core_clk` registers as at sign-off, where the partitions are blocks: setup -6.3 ps at SS (TNS -56.6 ps, inside partition 1: register file write data, as the partition's own sign-off finds), +278.1 ps at FF, +217.2 ps at TT; hold -10.1 ps at SS, -8.9 ps at FF and -10.7 ps at TT, all on the partition's scan inputs between clock gate branches, as its own sign-off finds. Before the ECO stages the paths from the partitions' outputs read 14.6 ps worse here than sign-off read them on the partition's view (-33.1 against -18.5 ps at FF, top-route-7 with partition-route-3); with their 20 ps target they are no longer among the worst. Counted over all 59,365 registers, the partitions' included, the mean of `core_clk` read 547.5 ps against 642.8 ps at SS (`make flat-timing FLAT_PARASITICS=spef`) | top-eco-3 with partition-eco-7 |
 
 ## Status
 
@@ -52,12 +52,14 @@ Open, each listed in `signoff/pending` with its figure:
 - Partition slew: 28 scan enable pins up to 0.334 ns against 0.32 at SS (34 at FF up to 0.361 ns), where the stage's design repair with `scan_en` free had buffered the 6 nets it found over on the previous extraction (82 pins up to 0.383 ns before the stage).
 - Partition IR drop: 1.17% on VDD against its 0.4% share, at the ray store register files, and 0.6% at clock buffer clusters. Sign-off's current report shows each 5.6 mW file fed by two M5 straps with three M5-M6 crossings each (1.0 to 1.66 mA a crossing). A grid with M5 and M6 at a 2.7 um pitch and the files' straps at 1.2 um had no overflow at the first global route, but the route of the nets repaired at global route stopped on congestion (GRT-0232) at a 10 ps hold target (run partition-route-4) and at 5 ps (run partition-route-5), so the grid is back as routed.
 - The partition is 3.3 times the planned 26,000 cells and over the locked 78,000-cell synthesis bar; the top's own logic is about twice its estimate.
-- The top after its ECO stage (run top-eco-2): the stage moved seven clock leaf buffers of the east result return tree to their registers, freed `scan_en` and `scan_mode` for the design repair, repaired hold with a 20 ps target on the endpoints the partitions drive, and routed the whole top again from its guides to 0 violations (14 and 3 LVS shorts before, run top-route-7). Sign-off on it: setup -2.2 ps at SS on one endpoint; hold -59.4 ps at FF on 23 endpoints (-17.6 ps at SS, -44.8 ps at TT), all `east_data` registers, because the repair was timed on the old extraction, where the moved buffers keep their old wires, and routed, one of them reads 121.3 ps at FF and clocks its registers about 60 ps late against the scan flops that feed them; 17 slew pins up to 0.348 ns at SS on inverters that drive node words to the partitions, whose routes got longer; clock slew 116.5 ps at TT on 12 `east_data` clock pins and port register skew 97.2 ps at SS, from the tree's register skew of 198.9 ps, traced to long third-level nets on the strip's east half and the miss unit's gated branches (run top-cts-5); IR drop 3.73% on VDD and 4.04% on VSS against the top's 2.0%. A second round on this database, timed on its own extraction and routed incrementally (`make top-eco-2`, run top-eco-3), was started and not finished in the session.
+- The top after its ECO stage: the first round (run top-eco-2) moved seven clock leaf buffers of the east result return tree to their registers, freed `scan_en` and `scan_mode` for the design repair, repaired hold with a 20 ps target on the endpoints the partitions drive, and routed the whole top again from its guides to 0 violations (14 and 3 LVS shorts before, run top-route-7). Its repair was timed on the old extraction, where the moved buffers keep their old wires; routed, one of them read 121.3 ps at FF and 23 `east_data` endpoints missed hold by up to 59.4 ps. The second round (run top-eco-3), timed on the first's extraction and routed incrementally, repaired them: sign-off reads setup met at every corner and hold -1.6 ps at FF on one endpoint. Still open: 17 slew pins up to 0.348 ns at SS on inverters that drive node words to the partitions, whose routes the whole route made longer and which the design repair found and did not change; clock slew 116.4 ps at TT on 12 `east_data` clock pins; port register skew 96.9 ps at SS, from the tree's register skew of 199.5 ps, traced to long third-level nets on the strip's east half and the miss unit's gated branches (run top-cts-5); IR drop 3.73% on VDD and 4.04% on VSS against the top's 2.0%.
 - The two levels' IR drops add to 6.12% on VDD and 6.38% on VSS at 1.25 times the virus power, against 3% (`make ir-sum`).
-- Flat timing across the hierarchy after both ECO stages (runs top-eco-2, partition-eco-7): setup -6.3 ps at SS inside a partition copy; hold -59.4 ps at FF on the top's `east_data` registers and -10.1 ps at SS on the partition's scan inputs, as sign-off finds at each level. Its port budgets count from the top's own registers, as sign-off's do.
+- Flat timing across the hierarchy after both ECO stages (runs top-eco-3, partition-eco-7): setup -6.3 ps at SS and hold -10.1 ps at SS, -8.9 ps at FF and -10.7 ps at TT, all inside partition copies, as the partition's own sign-off finds. Its port budgets count from the top's own registers, as sign-off's do.
 - Surviving mutants: the partition's draw keeps 14, 18, 24 and 27 in all modules and 99, 101, 103 and 109 in control; `make mutant-proofs` proves 14 equivalent and 99, 101, 103 and 109 equivalent in the functional mode from zero registers with node words answering open requests (the specification, section Mutants answered by proof), and 27 only delays an update within the interface's bound. The top's draw keeps the stack pointer's reset value (`make equivalence`) and one clock gate reset term.
 - The bench reaches odd clock ratios only through `+period_ns` on the core clock; a reset of one domain inside the other's handshake at such ratios is covered by the reset handshake model, not by a bench run.
-- `make ci` took 25 minutes at the last landing, over the 20 minutes aimed at, because synthesis and placement of the partition take most of it.
+- `make signoff` has not been run end to end from a clean checkout (about ten hours of flow at these settings); each stage it calls ran on its own in these sessions. The hold pass file of the top's ECO stage changed after run top-eco-2 (a name fix), so make takes that round, and the second round after it, as stale.
+- The hold pass of `flow/common/block_hold.tcl` repeats the selection loop of `flow/common/hold_fix.tcl`, which was left as it is so that the partition's stage inputs keep their content.
+- `make ci` took 21 minutes at the last landing, over the 20 minutes aimed at, because synthesis and placement of the partition take most of it.
 
 ## Use
 
@@ -69,7 +71,7 @@ Test command: `make ci`
 | `make signoff` | every level from a clean checkout: the partition to GDS and its hand-off views, sign-off of the partition, the top to GDS on those views, sign-off of the top, then the project's own checks on the final databases |
 | `make partition-place`, `partition-cts`, `partition-grt`, `partition-route`, `partition-final` | the partition's flow stage by stage, a database saved after each |
 | `make partition-eco` | the ECO stage on the routed partition (flow variant `eco`, the hand-off set) |
-| `make top-eco`, `make top-eco-2` | the same stage on the routed top (flow variant `eco`, the hand-off set, which sign-off reads), and a second round on it (variant `eco2`, routed incrementally) |
+| `make top-eco`, `make top-eco-2` | the same stage on the routed top (flow variant `eco`), and a second round on it, timed on the first round's extraction (variant `eco2`, routed incrementally, the hand-off set, which sign-off reads) |
 | `make partition-views` | the partition's abstract and its slow, fast and typical timing views, one corner a session |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | the top's flow on the partition's views |
 | `make top-groute-placed` | global route of the placed top with a set number of rip-up iterations, and its congestion map |
