@@ -2,7 +2,9 @@
 # The tree builder balances to the clock gates' clock pins, not to their registers. One gate on an early
 # leaf put its 251 registers 50 to 70 ps ahead of the rest (run partition-route-3). Each round puts one
 # clock buffer in front of the clock pin of every gate whose registers' mean arrival is more than the
-# tolerance ahead of the mean of all registers, then times again.
+# tolerance ahead of the mean of all registers on the same clock, then times again. Measured against every
+# register at the top, the fabric_clk gates of the fill manager and the node FIFO read 346 to 357 ps ahead
+# of core_clk's mean and took 96 buffers (run top-route-8).
 proc clock_arrival {pin} {
   set found {}
   foreach edge {rise fall} {
@@ -66,29 +68,60 @@ proc mean_arrival {pins} {
   return [expr {$sum / $count}]
 }
 
+# the mean register arrival of each clock
+proc clock_targets {} {
+  set targets {}
+  foreach clock [all_clocks] {
+    set pins [all_registers -clock $clock -clock_pins]
+    if {![llength $pins]} {
+      continue
+    }
+    set mean [mean_arrival $pins]
+    if {$mean eq ""} {
+      error "clock balance: no clock arrival at the registers of [get_name $clock]"
+    }
+    dict set targets [get_name $clock] $mean
+  }
+  return $targets
+}
+
 proc balance_clock_gates {buffer tolerance rounds} {
+  set clock_of {}
+  foreach clock [all_clocks] {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      dict set clock_of [get_full_name $pin] [get_name $clock]
+    }
+  }
   set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       set sinks [clock_gate_sinks $inst]
-      if {[llength $sinks]} {
-        lappend gates [list $inst $sinks]
+      if {![llength $sinks]} {
+        continue
       }
+      set clocks [lsort -unique [lmap pin $sinks {
+        expr {[dict exists $clock_of [get_full_name $pin]] ? [dict get $clock_of [get_full_name $pin]] : "none"}
+      }]]
+      if {[llength $clocks] != 1 || $clocks eq "none"} {
+        error "clock balance: [$inst getName] clocks registers of '$clocks'"
+      }
+      lappend gates [list $inst $sinks $clocks]
     }
   }
   set tolerance [sta::time_ui_sta $tolerance]
   report_worst_slack -max
   set inserted 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    set target [mean_arrival [all_registers -clock_pins]]
+    set targets [clock_targets]
     set early {}
     foreach gate $gates {
-      lassign $gate inst sinks
+      lassign $gate inst sinks clock
+      set target [dict get $targets $clock]
       set mean [mean_arrival $sinks]
       if {$mean ne "" && $mean < $target - $tolerance} {
         lappend early $inst
-        utl::report [format "clock balance: round %d, %s %.1f ps ahead, %d registers" $round [$inst getName] \
-          [sta::time_sta_ui [expr {$target - $mean}]] [llength $sinks]]
+        utl::report [format "clock balance: round %d, %s %.1f ps ahead on %s, %d registers" $round [$inst getName] \
+          [sta::time_sta_ui [expr {$target - $mean}]] $clock [llength $sinks]]
       }
     }
     if {![llength $early]} {
@@ -102,10 +135,12 @@ proc balance_clock_gates {buffer tolerance rounds} {
     estimate_parasitics -placement
     report_worst_slack -max
   }
-  set target [mean_arrival [all_registers -clock_pins]]
+  set targets [clock_targets]
   set worst 0.0
   foreach gate $gates {
-    set mean [mean_arrival [lindex $gate 1]]
+    lassign $gate inst sinks clock
+    set target [dict get $targets $clock]
+    set mean [mean_arrival $sinks]
     if {$mean ne ""} {
       set worst [expr {max($worst, $target - $mean)}]
     }
