@@ -88,6 +88,10 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_report.tcl
 # clock tree
 # port budgets follow the built tree, so timing repair waits for the constraints to be read again
 export PRE_CTS_TCL = $(COMMON_FLOW)/pre_cts.tcl
+# The stock tree spread the core_clk registers over 146 ps at SS after the clock gate balance, with 814 of
+# 7,741 more than 55.6 ps from the mean; buffers every 30 um on the tree's wires and at 30 um from its
+# branch points gave 109 ps and 320, for 43 more tree buffers (run top-cts-6, placement estimates).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 30 -branching_point_buffers_distance 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 # clock gates whose registers read more than this ahead of the mean get a buffer at their clock pin
