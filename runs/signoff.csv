@@ -22,15 +22,15 @@ rtu_partition,bench_nodes_per_cycle,3.976
 rtu_partition,bench_virus_nodes_per_cycle,3.995
 rtu_partition,bench_virus_window_end_ns,4272.9
 rtu_partition,bench_virus_window_start_ns,2606.4
-rtu_partition,cell_area_um2,14771.9
+rtu_partition,cell_area_um2,14803.4
 rtu_partition,core_area_um2,25413
 rtu_partition,die_area_um2,26828.6
 rtu_partition,excepted_endpoints,0
 rtu_partition,exceptions,2
-rtu_partition,hold_slack_ns,-0.003142
+rtu_partition,hold_slack_ns,0.004363
 rtu_partition,period_ns,1.111
-rtu_partition,power_mw,93.5213
-rtu_partition,setup_slack_ns,0.004459
+rtu_partition,power_mw,93.6226
+rtu_partition,setup_slack_ns,-0.024623
 rtu_partition,synth_cells,92500
 rtu_partition,timed_endpoints,53526
-rtu_partition,wire_length_um,586265
+rtu_partition,wire_length_um,584741
