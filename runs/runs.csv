@@ -37,3 +37,5 @@ top-eco-3,jodhpur_rtu,0cef9cc,"second ECO round on run top-eco-2, timed on its e
 partition-eco-8,rtu_partition,0886f0d,"second ECO round on run partition-eco-7, timed on its extraction: slew fix at 290 ps, hold margin 8 ps, whole detailed route from the guides; views and one whole sign-off run",+4.5 (sign-off),0.0,"met / -3.1 (sign-off)",not recorded,"0 router violations; 1 M4 corner spacing at sign-off",14772 (sign-off),not recorded,not recorded
 top-eco-4,jodhpur_rtu,52be857,"third top ECO round on run top-eco-3 with the views of run partition-eco-8: slew fix at 300 ps, hold margin 8 ps; stopped in detailed route when the machine was replaced","+1.9 (estimates, before routing)",not recorded,"+8.0 at FF (estimates)",not recorded,"648 router violations after iteration 2",not recorded,not recorded,not recorded
 rebuild-1,rtu_partition,618c9ab,"make signoff from a clean checkout on a new machine: synthesis to route, finish and the first ECO round (whole route from the guides); stopped at the start of the second round","-19.0 (first ECO round, stage timing on its extraction; +15.0 routed before it)",-257.4,"+8.2 / 0.0 (stage timing)",0 (first route and the route after the repair),0 router violations (route and first ECO round),not recorded,"93,274 placed",55.9 (placed)
+partition-eco-9,rtu_partition,d7e6fe6 (flow); f14cf68 (sign-off),"second ECO round on run rebuild-1's first, whole route from the guides, views and sign-off (SIGNOFF OPEN, 23 groups passing)",-24.6 (sign-off),-535.9,"met / met (sign-off; +5.0 / +4.4 stage timing)",not recorded,0 router violations; sign-off routing PASS,14803.4,not recorded,not recorded
+top-cts-6,jodhpur_rtu,ac9ed94,"tree step with the clock gate balance by clock, then four tree settings from the same placement (placement estimates)",-55.3 after the stock tree (before repair),not recorded,"register skew 178.6 ps at SS with the stock tree, 125.2 ps with buffers every 30 um and at branch points",not run,not run,not recorded,not recorded,not recorded
