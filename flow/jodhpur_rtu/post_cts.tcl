@@ -10,6 +10,14 @@ read_sdc $::env(TOP_SDC_FILE)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Leaf nets of gated branches spanned up to 113 um, and 77 register clock pins read up to 220.6 ps of slew at
+# TT against 60 (run top-route-8). Leaves wider than 30 um are cut, and leaf buffers that stand away from
+# their registers are moved to them (flow/common/clock_leaves.tcl).
+source $::env(COMMON_FLOW)/clock_leaves.tcl
+split_wide_clock_leaves 30.0
+global_connect
+estimate_parasitics -placement
+
 # The tree builder balances to the clock gates' pins, not to their registers: the routed top's port registers
 # spread 96.9 ps against 55.6 at SS on gated branches (run top-eco-3). Early gates get a buffer in front, as
 # in the partition's tree step.
