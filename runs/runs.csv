@@ -39,3 +39,4 @@ top-eco-4,jodhpur_rtu,52be857,"third top ECO round on run top-eco-3 with the vie
 rebuild-1,rtu_partition,618c9ab,"make signoff from a clean checkout on a new machine: synthesis to route, finish and the first ECO round (whole route from the guides); stopped at the start of the second round","-19.0 (first ECO round, stage timing on its extraction; +15.0 routed before it)",-257.4,"+8.2 / 0.0 (stage timing)",0 (first route and the route after the repair),0 router violations (route and first ECO round),not recorded,"93,274 placed",55.9 (placed)
 partition-eco-9,rtu_partition,d7e6fe6 (flow); f14cf68 (sign-off),"second ECO round on run rebuild-1's first, whole route from the guides, views and sign-off (SIGNOFF OPEN, 23 groups passing)",-24.6 (sign-off),-535.9,"met / met (sign-off; +5.0 / +4.4 stage timing)",not recorded,0 router violations; sign-off routing PASS,14803.4,not recorded,not recorded
 top-cts-6,jodhpur_rtu,ac9ed94,"tree step with the clock gate balance by clock, then four tree settings from the same placement (placement estimates)",-55.3 after the stock tree (before repair),not recorded,"register skew 178.6 ps at SS with the stock tree, 125.2 ps with buffers every 30 um and at branch points",not run,not run,not recorded,not recorded,not recorded
+top-route-8,jodhpur_rtu,89c8a65 (flow); d06325d (sign-off),"rebuilt from synthesis on the partition's first-round views: new tree settings and clock gate balance by clock, M8/M9 grid, first route to 0 violations, GDS; whole sign-off (SIGNOFF OPEN, 24 groups passing) and own checks; no ECO round",met (sign-off),0.0,"-11.7 / -25.8 (sign-off; 230 endpoints at FF)",0 (global route and the route after the repair),0 router violations; sign-off routing and DRC PASS,not recorded,not recorded,not recorded

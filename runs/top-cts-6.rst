@@ -42,7 +42,7 @@ Tree settings
 Decision
 --------
 
-The top's tree takes buffers every 30 um on its wires and at 30 um from its branch points (``CTS_ARGS`` in the top's configuration, commit of this record), which the tree step of run top-route-8 then used. ``make clock-report-top-slow`` on its tree database:
+The top's tree takes buffers every 30 um on its wires and at 30 um from its branch points (``CTS_ARGS`` in the top's configuration, commit 89c8a65), which the tree step of run top-route-8 then used. ``make clock-report-top-slow`` on its tree database:
 
 .. code-block:: text
 
