@@ -77,5 +77,6 @@ Fix
    clock leaves: 28 of 839 leaf nets split, 31 leaf buffer copies, 4 leaf buffers moved to their registers
    after     east_data 95 clock pins, worst slew 21.4 ps, 0 over 45 ps; the 11 pins left over 45 ps are memory and partition clock pins
    tree step clock leaves: 29 of 844 leaf nets split, 32 leaf buffer copies, 4 leaf buffers moved; clock balance: 36 buffers
+   make clock-report-top-slow on that tree step: core_clk registers 796.9 / 851.7 / 928.7 ps, skew 131.8 ps (125.2 ps without the cut)
 - Slew: ``_48210_`` and ``_32039_`` carry ``scan_mode``, held at 0 by case analysis in the flow's repair, as in run top-route-7; the ECO stage frees it for the design repair.
 - Hold: the paths from the partitions' outputs are short by up to 25.8 ps at FF on the views and 44.4 ps at SS in flat timing; the ECO stage repairs them to its 20 ps target.
