@@ -61,7 +61,7 @@ Open, each listed in `signoff/pending` with its figure:
 - Rebuild: the machine was replaced with an empty build folder, and the earlier databases, views and reports are gone; their figures stand in the run records. Rebuilt so far: the partition through its second ECO round, views and sign-off (runs rebuild-1, partition-eco-9), and the top to a routed GDS on the partition's first-round views with its sign-off and own checks (run top-route-8). Still to come: the top on the partition's hand-off views (the views are newer than the top's synthesis, so make rebuilds the top from there) through its three ECO rounds, its sign-off and the own checks on the hand-off sets, about seven hours of flow at eight threads. The stage outputs under `build/` are taken up by make when the folder survives, since unchanged inputs carry their commit's time.
 - Flow changes not yet run at full size: the tree step's leaf cut and move at the top (one tree step from run top-route-8's placement, no route); the slew fix's split ran at full size once (run partition-eco-9, one net) and left another net over the limit after the route. The top's clock gate balance by clock, its tree settings and its M8/M9 straps ran in run top-route-8; the partition's second ECO round without the balance ran in run partition-eco-9.
 - The hold pass of `flow/common/block_hold.tcl` repeats the selection loop of `flow/common/hold_fix.tcl`, which was left as it is so that the partition's stage inputs keep their content.
-- `make ci` took about 24 minutes on a clean clone at four threads in this session, beside the top's detailed route, over the 20 minutes aimed at, because synthesis and placement of the partition take most of it.
+- `make ci` took about 24 minutes on a clean clone of commit d06325d at four threads beside the top's detailed route, over the 20 minutes aimed at, because synthesis and placement of the partition take most of it.
 
 ## Use
 
