@@ -108,4 +108,7 @@ export HOLD_DELAY_CELLS = HB4xp67_ASAP7_75t_L 26 150 HB3xp67_ASAP7_75t_L 20 120 
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_repair.tcl
+# hold target on the endpoints that the partitions' outputs reach (ps): flat timing read those paths about
+# 15 ps worse at FF than the partitions' timing views (flow/common/block_hold.tcl)
+export BLOCK_HOLD_TARGET = 20
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl

@@ -19,6 +19,11 @@ unset_case_analysis [get_ports scan_en]
 rename estimate_parasitics grt_estimate_parasitics
 proc estimate_parasitics {args} {}
 hold_fix 6 $::env(HOLD_BUF_CELL) 60 5.0
+# The own pass takes register data pins only, and left 26 clock gate enables behind the partitions' outputs
+# short by up to 21.4 ps at FF (run top-route-8). The endpoints that the partitions' outputs reach get the
+# ECO stage's pass and target here too (flow/common/block_hold.tcl).
+source $::env(COMMON_FLOW)/block_hold.tcl
+block_hold_rounds grt_block_hold [block_output_endpoints] 4 $::env(HOLD_BUF_CELL) 60 $::env(BLOCK_HOLD_TARGET)
 rename estimate_parasitics {}
 rename grt_estimate_parasitics estimate_parasitics
 detailed_placement

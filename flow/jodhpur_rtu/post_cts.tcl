@@ -24,6 +24,12 @@ estimate_parasitics -placement
 source $::env(COMMON_FLOW)/clock_balance.tcl
 balance_clock_gates $::env(HOLD_BUF_CELL) $::env(CLOCK_GATE_TOLERANCE) 8
 
+# scan_mode is held at 0 by the constraints, so no repair before this one buffers its fan-out: 78 pins read up to
+# 1.018 ns of slew on its net at SS after the route (run top-route-8). Freed here for the design repair.
+unset_case_analysis [get_ports scan_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+
 # Hold is left to the own pass: the resizer's hold repair reached its buffer cap (RSZ-0060) after 8,370
 # buffers with 9,626 endpoints short on the routed partition's views (run top-cts-3).
 repair_timing_helper -setup
