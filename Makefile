@@ -91,23 +91,24 @@ ci-flow: partition-place
 	$(MAKE) check-floorplan
 
 # sign-off of both levels from a clean checkout: the partition to GDS and its views, the top to GDS on
-# them, the command at each level, then the project's own checks
+# them, the command at each level, then the project's own checks, each run (-k) whatever the others give
 SIGNOFF_OUT := $(CURDIR)/build/signoff
+SIGNOFF_CORES ?= 12
 signoff-partition: partition-views
-	signoff run signoff/rtu_partition.toml --out $(SIGNOFF_OUT)/rtu_partition
+	signoff run signoff/rtu_partition.toml --out $(SIGNOFF_OUT)/rtu_partition -j $(SIGNOFF_CORES)
 
-# the top's hand-off set is the third round of its ECO stage, on the partition's hand-off views
-signoff-top: top-eco-3
-	signoff run signoff/jodhpur_rtu.toml --out $(SIGNOFF_OUT)/jodhpur_rtu
+# the top's hand-off set is its ECO stage, on the partition's hand-off views
+signoff-top: top-eco
+	signoff run signoff/jodhpur_rtu.toml --out $(SIGNOFF_OUT)/jodhpur_rtu -j $(SIGNOFF_CORES)
 
 signoff: signoff-partition
 	$(MAKE) signoff-top
 	$(MAKE) scan-shift SCAN_DATABASE=$(PARTITION_FINAL)/6_final.odb
-	$(MAKE) checks CHECKS_TOP_RESULTS=$(TOP_ECO3_RESULTS) FLOORPLAN_TOP_ODB=$(TOP_ECO3_RESULTS)/6_final.odb \
+	$(MAKE) -k checks CHECKS_TOP_RESULTS=$(TOP_ECO_RESULTS) FLOORPLAN_TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb \
 	  FLOORPLAN_PARTITION_ODB=$(PARTITION_FINAL)/6_final.odb \
-	  VT_PARTITION_ODB=$(PARTITION_FINAL)/6_final.odb VT_TOP_ODB=$(TOP_ECO3_RESULTS)/6_final.odb FLAT_PARASITICS=spef \
+	  VT_PARTITION_ODB=$(PARTITION_FINAL)/6_final.odb VT_TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb FLAT_PARASITICS=spef \
 	  CLOCK_PARTITION_ODB=$(PARTITION_FINAL)/6_final.odb CLOCK_PARTITION_SPEF=$(PARTITION_FINAL)/6_final.spef \
-	  CLOCK_TOP_ODB=$(TOP_ECO3_RESULTS)/6_final.odb CLOCK_TOP_SPEF=$(TOP_ECO3_RESULTS)/6_final.spef
+	  CLOCK_TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb CLOCK_TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef
 
 # protocol models
 model:

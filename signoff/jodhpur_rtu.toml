@@ -3,11 +3,10 @@ design = "designs/jodhpur_rtu.json"
 patience = 4
 
 # the partition's hand-off views: the routed partition after the second round of its ECO stage
-# the top's hand-off set is the routed top after the third round of its ECO stage; -D top_variant=eco2, eco or
-# base judges an earlier round or the route before them
+# the top's hand-off set is the routed top after its ECO stage; -D top_variant=base judges the route before it
 [vars]
 partition_views = "build/flow/results/asap7/rtu_partition/eco2"
-top_variant = "eco3"
+top_variant = "eco"
 
 # the virus run's steady window, as the run prints it
 [power]

@@ -70,6 +70,18 @@ utl::report "eco patch: $moved_leaves clock leaf buffers moved"
 # to ECO_BLOCK_HOLD_TARGET.
 source $::env(COMMON_FLOW)/block_hold.tcl
 proc hold_fix {rounds buffer {setup_reserve 60} {target 0.0}} {
-  block_hold_rounds eco_hold [hold_fix_candidates] $rounds $buffer $setup_reserve $target
+  block_hold_rounds eco_hold [hold_fix_candidates] $rounds $buffer $setup_reserve $::env(HOLD_SLACK_MARGIN)
   block_hold_rounds eco_block_hold [block_output_endpoints] $rounds $buffer $setup_reserve $::env(ECO_BLOCK_HOLD_TARGET)
+}
+
+# The resizer's hold repair stopped the stage on ODB-1200 after 21 buffers, taking the SN output of a half
+# adder (_53963_, HAxp5) for a load of the net on its CON output (run top-eco-5). Hold goes to the passes
+# above, which take the stage's hold margin as their target.
+rename repair_timing_helper eco_repair_timing_helper
+proc repair_timing_helper {args} {
+  if {"-hold" in $args} {
+    utl::report "eco patch: hold left to the own passes"
+    return
+  }
+  eco_repair_timing_helper {*}$args
 }

@@ -62,70 +62,46 @@ top-sources: top-floorplan
 
 # timing and route clean-up on the routed top
 # The stage of the partition (flow/common/eco.tcl) as flow variant eco of the top: the patch moves clock leaf
-# buffers to their registers, then repair on the routed extraction with scan_en and scan_mode free for the
-# design repair, legalisation of new and moved cells only, and a whole detailed route from the guides, which
-# also takes up the violations that the route's iteration limit left (run top-route-7). Routed incrementally,
-# the change stopped the router on DRT-1231 at a scan enable pin that it had not touched (run top-eco-1).
+# buffers that stand away from their registers, then repair on the routed extraction with scan_en and
+# scan_mode free for the design repair, hold to a 20 ps target on the endpoints that the partitions' outputs
+# reach, drivers of pins over 300 ps sized up, legalisation of new and moved cells only, and an incremental
+# route, which takes the wires of nets without pin access (DRT-1231) back to the router and tries again.
+# Until run top-route-9 the stage took three rounds: a whole route from the guides, since the first route
+# left violations at its iteration limit (run top-route-7), then two incremental rounds for the hold of moved
+# leaf buffers and for slew (runs top-eco-2, top-eco-3). The tree step now cuts and moves the leaves, the
+# global route repair takes the partitions' outputs and the scan_mode fan-out, and the first route ends clean.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/jodhpur_rtu/eco
 TOP_ECO_SOURCE ?= $(TOP_WORK)/results/asap7/jodhpur_rtu/base/6_final.odb
 TOP_ECO_SPEF ?= $(TOP_WORK)/results/asap7/jodhpur_rtu/base/6_final.spef
 TOP_ECO_SDC = $(CURDIR)/constraints/jodhpur_rtu/func_scan_off.sdc $(CURDIR)/constraints/jodhpur_rtu/func.sdc
-TOP_ECO_HOLD_MARGIN ?= 5
+# the second round of run top-eco-3 repaired to 5 ps on estimates and left one endpoint at -1.6 ps at FF
+TOP_ECO_HOLD_MARGIN ?= 8
+TOP_ECO_SLEW_THRESHOLD ?= 300
+TOP_ECO_REROUTE_ALL ?= 0
 # flat timing read the paths from the partitions' outputs about 15 ps worse than their timing views at FF
 # (flow/common/block_hold.tcl)
 TOP_ECO_BLOCK_HOLD_TARGET ?= 20
 TOP_ECO_PATCH = $(CURDIR)/flow/jodhpur_rtu/eco_patch.tcl
 
 TOP_ECO_DEPENDS = $(TOP_ECO_SDC) $(TOP_ECO_PATCH) $(CURDIR)/flow/common/eco.tcl $(CURDIR)/flow/common/hold_fix.tcl \
-  $(CURDIR)/flow/common/block_hold.tcl
+  $(CURDIR)/flow/common/block_hold.tcl $(CURDIR)/flow/common/slew_fix.tcl
 
-# one round of the stage: flow variant, source database and SPEF, whole route (1) or incremental (0), hold
-# margin, further settings
-define TOP_ECO_ROUND
-	rm -f $(TOP_WORK)/results/asap7/jodhpur_rtu/$(1)/6_1_fill.odb $(TOP_WORK)/results/asap7/jodhpur_rtu/$(1)/6_1_fill.sdc \
-	  $(TOP_WORK)/results/asap7/jodhpur_rtu/$(1)/6_final.*
-	$(TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE=$(2) ECO_SPEF=$(3) ECO_PATCH=$(TOP_ECO_PATCH) ECO_SDC="$(TOP_ECO_SDC)" \
-	  HOLD_SLACK_MARGIN=$(5) ECO_REROUTE_ALL=$(4) ECO_FREE_PORTS="scan_en scan_mode" \
-	  ECO_BLOCK_HOLD_TARGET=$(TOP_ECO_BLOCK_HOLD_TARGET) $(6)
-	test -s $(TOP_WORK)/results/asap7/jodhpur_rtu/$(1)/6_1_fill.odb
-	cp $(TOP_WORK)/results/asap7/jodhpur_rtu/$(1)/6_1_fill.sdc $(TOP_WORK)/results/asap7/jodhpur_rtu/$(1)/6_final.sdc
-	$(TOP_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
-	test -s $(TOP_WORK)/results/asap7/jodhpur_rtu/$(1)/6_final.spef
-	test -s $(TOP_WORK)/results/asap7/jodhpur_rtu/$(1)/6_final.gds
-endef
-
-.PHONY: top-eco top-eco-2 top-eco-3
+.PHONY: top-eco
 
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_SOURCE) $(TOP_ECO_SPEF) $(TOP_ECO_DEPENDS)
-	$(call TOP_ECO_ROUND,eco,$(TOP_ECO_SOURCE),$(TOP_ECO_SPEF),1,$(TOP_ECO_HOLD_MARGIN))
-
-# a second round on the first one's database, timed on its own extraction and routed incrementally
-# The first round's repair was timed on the routed top's extraction, where the moved clock leaf buffers
-# keep their old wires; routed, the east result return branch came out up to 121 ps slower at one leaf
-# buffer at FF and left 23 hold endpoints down to -59.4 ps (run top-eco-2).
-TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/jodhpur_rtu/eco2
-
-top-eco-2: $(TOP_ECO2_RESULTS)/6_final.gds
-
-$(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_DEPENDS)
-	$(call TOP_ECO_ROUND,eco2,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_ECO_RESULTS)/6_final.spef,0,$(TOP_ECO_HOLD_MARGIN))
-
-# a third round on the second one's database and the partition's second-round views
-# The design repair left 17 pins over the slew limit (0.348 ns at SS), inverters and placement buffers that
-# drive partition pins, and the second round's hold repair, at 5 ps on estimates, left one endpoint at
-# -1.6 ps at FF (run top-eco-3). The round sizes up the drivers of pins over 300 ps (flow/common/slew_fix.tcl)
-# and repairs hold with an 8 ps margin.
-TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/jodhpur_rtu/eco3
-TOP_ECO3_HOLD_MARGIN ?= 8
-TOP_ECO3_SLEW_THRESHOLD ?= 300
-
-top-eco-3: $(TOP_ECO3_RESULTS)/6_final.gds
-
-$(TOP_ECO3_RESULTS)/6_final.gds: $(TOP_ECO2_RESULTS)/6_final.gds $(TOP_ECO_DEPENDS) $(CURDIR)/flow/common/slew_fix.tcl
-	$(call TOP_ECO_ROUND,eco3,$(TOP_ECO2_RESULTS)/6_final.odb,$(TOP_ECO2_RESULTS)/6_final.spef,0,$(TOP_ECO3_HOLD_MARGIN),ECO_SLEW_THRESHOLD=$(TOP_ECO3_SLEW_THRESHOLD) ECO_SLEW_SPLIT_CELL=$(ECO_SLEW_SPLIT_CELL))
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.*
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE=$(TOP_ECO_SOURCE) ECO_SPEF=$(TOP_ECO_SPEF) ECO_PATCH=$(TOP_ECO_PATCH) ECO_SDC="$(TOP_ECO_SDC)" \
+	  HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL) ECO_FREE_PORTS="scan_en scan_mode" \
+	  ECO_BLOCK_HOLD_TARGET=$(TOP_ECO_BLOCK_HOLD_TARGET) ECO_SLEW_THRESHOLD=$(TOP_ECO_SLEW_THRESHOLD) \
+	  ECO_SLEW_SPLIT_CELL=$(ECO_SLEW_SPLIT_CELL)
+	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	test -s $(TOP_ECO_RESULTS)/6_final.spef
+	test -s $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_ECO_SOURCE) $(TOP_ECO_SPEF) &:
 	$(MAKE) top-final
