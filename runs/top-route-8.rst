@@ -63,7 +63,7 @@ Diagnosis
 ---------
 
 - Clock skew: the routed register skew is 115.0 ps at SS against 199.5 ps in run top-eco-3, and the port registers now lie within the limit.
-- IR drop: with M8 and M9 at the rules' width and density the worst drop moved from the partitions' supply pins (3.73% / 4.04%) to the tag RAMs west of the strip, 2.27% / 2.46% against 2.0%.
+- IR drop: with M8 and M9 at the rules' width and density the worst drop moved from the partitions' supply pins (3.73% / 4.04%) to the tag RAMs west of the strip, 2.27% / 2.46% against 2.0%. Correction (run partition-ir-1): the partition's own sign-off had judged the second-round GDS, not the first-round GDS that this top was built on, so the levels check found no run of the partition's own, and the IR check gave the four partition copies no power (0.0 W each in its power list, against 93.6 mW for the partition's own run). These figures therefore leave out the partitions' current, and the move of the worst point to the tag RAMs does not show that the new straps cured the drop at the partitions' pins.
 - Clock slew: the clock gate ``u_result_return.east_clk`` (95 registers) ends in leaf nets that span the strip: ``clkbuf_3_1_1_u_result_return.east_clk`` (BUFx24 at 200.9, 194.5 um) drives 14 registers from x 91.9 to 204.8 um, and ``clkbuf_3_2_1_u_result_return.east_clk`` stands away from its 8 registers (179.7 ps at their pins at SS on placement estimates, with 13.8 ps at its input). The tree builder's sink clustering does not bound the leaves of this gated branch; the ECO stage's move of such buffers to their registers' centre took run top-eco-3 from 155.9 to 116.4 ps and left the span.
 
 Fix
