@@ -40,3 +40,7 @@ rebuild-1,rtu_partition,618c9ab,"make signoff from a clean checkout on a new mac
 partition-eco-9,rtu_partition,d7e6fe6 (flow); f14cf68 (sign-off),"second ECO round on run rebuild-1's first, whole route from the guides, views and sign-off (SIGNOFF OPEN, 23 groups passing)",-24.6 (sign-off),-535.9,"met / met (sign-off; +5.0 / +4.4 stage timing)",not recorded,0 router violations; sign-off routing PASS,14803.4,not recorded,not recorded
 top-cts-6,jodhpur_rtu,ac9ed94,"tree step with the clock gate balance by clock, then four tree settings from the same placement (placement estimates)",-55.3 after the stock tree (before repair),not recorded,"register skew 178.6 ps at SS with the stock tree, 125.2 ps with buffers every 30 um and at branch points",not run,not run,not recorded,not recorded,not recorded
 top-route-8,jodhpur_rtu,89c8a65 (flow); d06325d (sign-off),"rebuilt from synthesis on the partition's first-round views: new tree settings and clock gate balance by clock, M8/M9 grid, first route to 0 violations, GDS; whole sign-off (SIGNOFF OPEN, 24 groups passing) and own checks; no ECO round",met (sign-off),0.0,"-11.7 / -25.8 (sign-off; 230 endpoints at FF)",0 (global route and the route after the repair),0 router violations; sign-off routing and DRC PASS,not recorded,not recorded,not recorded
+partition-ir-1,rtu_partition,f0e4fe0,"study on the routed hand-off set: grids rebuilt by pdngen and solved by analyze_power_grid with sign-off's power table, global route of the tree database for each (no repair, no detailed route)",not run,not run,not run,0 for every grid (raw 1149 to 1643),not run,not recorded,not recorded,not recorded
+top-route-9,jodhpur_rtu,90e76c7,"rebuilt from synthesis on the partition's hand-off views with the leaf cut, scan_mode design repair and block hold pass at global route; first route to 0 violations, GDS; sign-off of slack, electrical, clocks, ir, power, routing, levels, parasitics and corners (SIGNOFF PARTIAL)",+3.8 (sign-off),0.0,"met / -14.2 (sign-off; 41 endpoints at FF)",0 (global route and the route after the repair),0 router violations; sign-off routing PASS,not recorded,not recorded,not recorded
+top-eco-5,jodhpur_rtu,874004f,"ECO stage in one incremental round on run top-route-9: first try stopped on ODB-1200 in the resizer's hold repair; second try repaired (2,464 cells) and routed incrementally, restarted once after DRT-1231; not finished",+3.8 (stage timing before the route),0.0,"+9.3 / -14.2 (stage timing, changed nets estimated)",not recorded,not finished,not recorded,not recorded,not recorded
+top-ir-1,jodhpur_rtu,874004f,"study on the routed top of run top-route-9: analyze_power_grid with sign-off's power table and bump points, as sign-off counts and with the requirement's memory power",not run,not run,not run,not run,not run,not recorded,not recorded,not recorded

@@ -6,19 +6,19 @@ The design has two levels. The top, `jodhpur_rtu`, holds dispatch, the configura
 
 ![The top placed: four partitions mirrored round the 96 um strip, the node banks in the strip and the tag RAMs beyond them](doc/images/jodhpur_rtu_placed.png)
 
-The picture is the top after placement (run top-place-5), drawn by `scripts/layout_image.tcl` at 0.5 um per pixel; the power grid covers most of it. Its global-route congestion map after the clock tree, on the views of run partition-route-3 and with no overflow (run top-route-7, before the repair at global route), is `doc/images/jodhpur_rtu_congestion.png`, and the routed top as rebuilt on this machine, before its ECO stage (run top-route-8, 0.5 um per pixel; the M8 and M9 straps cover most of it), is `doc/images/jodhpur_rtu_routed.png`. The placed partition (run partition-place-2, pins along the north edge, register files in mirrored pairs along the south edge) is `doc/images/rtu_partition_placed.png`, and the routed partition after the second round of its ECO stage (run partition-eco-9, 0.2 um per pixel) is `doc/images/rtu_partition_routed.png`.
+The picture is the top after placement (run top-place-5), drawn by `scripts/layout_image.tcl` at 0.5 um per pixel; the power grid covers most of it. Its global-route congestion map after the clock tree, on the views of run partition-route-3 and with no overflow (run top-route-7, before the repair at global route), is `doc/images/jodhpur_rtu_congestion.png`, and the routed top as rebuilt on this machine on the partition's hand-off views, before its ECO stage (run top-route-9, 0.5 um per pixel; the M8 and M9 straps cover most of it), is `doc/images/jodhpur_rtu_routed.png`. The placed partition (run partition-place-2, pins along the north edge, register files in mirrored pairs along the south edge) is `doc/images/rtu_partition_placed.png`, and the routed partition after the second round of its ECO stage (run partition-eco-9, 0.2 um per pixel) is `doc/images/rtu_partition_routed.png`.
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each. Bench, coverage and mutant figures are from `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels on commit 06677b2's RTL and bench; the top's bench, coverage and mutants gave the same figures again on commit afb80d3's bench (`runs/excerpts/top_mutants_afb80d3.txt`), and the partition's whole sign-off of run partition-eco-9 passed its bench, coverage and mutants again. The partition's routed figures come from one whole `signoff run signoff/rtu_partition.toml -j 6 --record` (on commit f14cf68) on the second round of its ECO stage as rebuilt on this machine, run partition-eco-9 (variant `eco2`, flow of commit d7e6fe6, the hand-off set), whose figures `runs/signoff.csv` now holds; it ends SIGNOFF OPEN with size, ir, slack and electrical open and 23 groups passing (result lines in `runs/excerpts/signoff_rtu_partition_eco9.txt`). The top's routed figures come from one whole `signoff run signoff/jodhpur_rtu.toml -j 14 --record` (on commit 0cef9cc with the pending list and sign-off configuration of commit abe9d81) on the second round of the top's ECO stage, run top-eco-3 (variant `eco2`), with the views, abstract and GDS of run partition-eco-7, on the machine before this one; it ends SIGNOFF OPEN with ir, slack, clocks, electrical and levels open and 24 groups passing, routing, LVS, DRC and gate-level simulation among them (result lines in `runs/excerpts/signoff_jodhpur_rtu_top_eco_3.txt`). No top figure comes from the current hand-off set (variant `eco3` on the partition's second-round views), which has not yet been built on this machine. The rebuilt top before its ECO stage, run top-route-8 (variant `base`, flow of commit 89c8a65, on the views and GDS of the partition's first ECO round of run rebuild-1), has one whole `signoff run signoff/jodhpur_rtu.toml -D top_variant=base -D partition_views=build/flow/results/asap7/rtu_partition/eco -j 12 --record` (on commit d06325d), which ends SIGNOFF OPEN with ir, slack, clocks, electrical and levels open and 24 groups passing; `runs/signoff.csv` now holds its figures for the top (result lines in `runs/excerpts/signoff_jodhpur_rtu_top_route_8.txt`), and the own checks ran on it with the partition's hand-off set. Flat timing, the IR sum, clock insertion and skew, SLVT share and the top floorplan check were run by the project's own scripts on the final databases of runs top-eco-3 and partition-eco-7, and again on runs top-route-8 and partition-eco-9. Nothing is signed off.
+Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each. Bench, coverage and mutant figures are from `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels on commit 06677b2's RTL and bench; the top's bench, coverage and mutants gave the same figures again on commit afb80d3's bench (`runs/excerpts/top_mutants_afb80d3.txt`), and the partition's whole sign-off of run partition-eco-9 passed its bench, coverage and mutants again. The partition's routed figures come from one whole `signoff run signoff/rtu_partition.toml -j 6 --record` (on commit f14cf68) on the second round of its ECO stage as rebuilt on this machine, run partition-eco-9 (variant `eco2`, flow of commit d7e6fe6, the hand-off set), whose figures `runs/signoff.csv` holds; it ends SIGNOFF OPEN with size, ir, slack and electrical open and 23 groups passing (result lines in `runs/excerpts/signoff_rtu_partition_eco9.txt`). The top was rebuilt from synthesis on that hand-off set, with the tree step's leaf cut and the new repairs at the tree and global route, to a routed GDS (run top-route-9, variant `base`, flow of commit 90e76c7). Its figures come from `signoff run signoff/jodhpur_rtu.toml -D top_variant=base --only slack,electrical,clocks,ir,power,routing,levels,parasitics,corners -j 6` on it (SIGNOFF PARTIAL; result lines in `runs/excerpts/signoff_jodhpur_rtu_top_route_9.txt`) and from the own checks on it with the partition's hand-off set; DRC, LVS and the function checks were not run on this build. The top's whole sign-off runs are those of run top-route-8 (the same flow before these changes, on the partition's first-round views; `runs/excerpts/signoff_jodhpur_rtu_top_route_8.txt`), whose figures `runs/signoff.csv` holds for the top, and run top-eco-3 (the machine before this one). The top's hand-off set is now its ECO stage in one incremental round (variant `eco`, run top-eco-5); it has no sign-off figure yet. The IR studies of runs partition-ir-1 and top-ir-1 are the project's own analyses, not sign-off's. Nothing is signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS (0.63 V, 100 C) | 1.111 ns | partition: setup WNS -10.4 ps after placement; -48.0 ps at global route before its repair and -19.0 ps after it (functional mode, one clock gate enable class); -7.4 ps routed and extracted (5 endpoints, register file write data), -3.0 ps after the ECO stage (2 endpoints, the same class), met at every corner after its second round (+4.5 ps at SS); rebuilt on this machine, -24.6 ps at SS after the second round (35 register file write mask endpoints, TNS -535.9 ps), whose whole route cost 30 ps against the repair's estimates | partition-place-2, partition-route-3, partition-eco-7, partition-eco-8 (sign-off), partition-eco-9 (sign-off) |
-| | | top: met at every corner after the second ECO round (run top-eco-3, sign-off), and met at every corner routed before any ECO round when rebuilt with the new tree and grid (run top-route-8, sign-off); -2.2 ps after the first (top-eco-2, one miss unit waiting clock gate enable) and -4.0 ps routed before it (run top-route-7, 14 router violations left); +86.1 ps after placement, +4.5 ps at global route after its repair; before the bank row was spread, -30.3 ps at SS on run top-route-5 (tag RAM write data) | top-route-8 (sign-off), top-eco-3 (sign-off), top-eco-2, top-route-7, top-route-5 |
+| | | top: rebuilt from synthesis on the partition's hand-off views, met at every corner routed before the ECO stage (+3.8 ps at SS; top-route-9, sign-off); met at every corner after the second ECO round (run top-eco-3, sign-off), and met at every corner routed before any ECO round when rebuilt with the new tree and grid (run top-route-8, sign-off); -2.2 ps after the first (top-eco-2, one miss unit waiting clock gate enable) and -4.0 ps routed before it (run top-route-7, 14 router violations left); +86.1 ps after placement, +4.5 ps at global route after its repair; before the bank row was spread, -30.3 ps at SS on run top-route-5 (tag RAM write data) | top-route-9 (sign-off), top-route-8 (sign-off), top-eco-3 (sign-off), top-eco-2, top-route-7, top-route-5 |
 | placed slack at this stage | within 5% of the period (-56 ps) | met at both levels | partition-place-2, top-place-5 |
-| hold | not negative at any corner | partition 0.0 ps after the tree with 6,585 hold buffers and +1.8 ps at FF at global route with 2,710 more; routed -5.3 ps at FF (38 endpoints) and -1.5 ps at TT (1); after the ECO stage -10.1 ps at SS, -10.7 ps at TT and -8.9 ps at FF (115 to 182 scan inputs between clock gate branches, partition-eco-7); after its second round met at SS and TT, -3.1 ps at FF on 3 scan inputs in node setup (partition-eco-8, sign-off), and met at every corner when rebuilt, the round without the clock gate balance (partition-eco-9, sign-off); top after the second ECO round met at SS and TT, -1.6 ps at FF on 1 endpoint (an `east_data` scan input; top-eco-3, sign-off); rebuilt and routed before any ECO round -11.7 ps at SS, -19.5 ps at TT, -25.8 ps at FF (230 endpoints, paths from the partitions' outputs; top-route-8, sign-off, with 10,540 hold cells at the tree and 4,046 at global route); after the first round -17.6 ps at SS, -44.8 ps at TT, -59.4 ps at FF (23 `east_data` registers behind the clock leaf buffers that the round moved, top-eco-2); routed before it -8.4 ps at SS, -9.2 ps at TT, -18.5 ps at FF (183; top-route-7), after 8,968 hold cells at the tree and 3,594 at global route, the kit's hold delay cells taken by shortfall (run top-route-5 needed 19,891 buffers and ended at -17.7 ps at FF) | partition-eco-9 (sign-off), partition-eco-8 (sign-off), partition-eco-7 (sign-off), top-eco-3 (sign-off), top-route-8 (sign-off), top-eco-2, top-route-7, top-cts-5, top-route-5 |
-| clock insertion and skew | the top balances each partition's pin against its view | routed and extracted at SS: partition registers 308.8 / 338.7 / 373.8 ps (min / mean / max), skew 64.9 ps, register files 194.5 to 358.2 ps after the ECO stage's clock gate balance (partition-eco-7; skew 103.0 ps in partition-route-3); top `core_clk` registers 572.4 / 653.0 / 771.9 ps, skew 199.5 ps, partition clock pins 205.5 to 243.2 ps, memories 485.0 to 625.5 ps, `fabric_clk` 221.0 to 259.9 ps (top-eco-3), all from `make clock-report` on the final databases; sign-off: partition port registers within 55.6 ps of the mean at every corner after the ECO stage (61.4 ps before); top 277 of 698 up to 96.9 ps at SS, and clock slew 116.4 ps against 60 at TT on 12 `east_data` clock pins (155.9 ps on 58 before the ECO stage moved their leaf buffers). Rebuilt with buffers every 30 um on the tree's wires and at its branch points and the clock gate balance by clock (top-route-8, routed, before any ECO round): top `core_clk` registers 737.1 / 780.6 / 852.0 ps, skew 115.0 ps, partition clock pins 310.0 to 355.1 ps, memories 576.3 to 754.3 ps, `fabric_clk` 233.5 to 260.9 ps; sign-off's port register skew passes at every corner; clock slew 220.6 ps at TT on 77 `east_data` clock pins, whose gated branch ends in leaf nets up to 113 um wide | partition-eco-7, top-eco-3, top-route-8 (`make clock-report`, sign-off) |
+| hold | not negative at any corner | partition 0.0 ps after the tree with 6,585 hold buffers and +1.8 ps at FF at global route with 2,710 more; routed -5.3 ps at FF (38 endpoints) and -1.5 ps at TT (1); after the ECO stage -10.1 ps at SS, -10.7 ps at TT and -8.9 ps at FF (115 to 182 scan inputs between clock gate branches, partition-eco-7); after its second round met at SS and TT, -3.1 ps at FF on 3 scan inputs in node setup (partition-eco-8, sign-off), and met at every corner when rebuilt, the round without the clock gate balance (partition-eco-9, sign-off); top rebuilt on the partition's hand-off views and routed before the ECO stage met at SS, -3.3 ps at TT and -14.2 ps at FF (41 endpoints, paths from the partitions' outputs; top-route-9, sign-off, with 9,965 hold cells at the tree, and 3,221 and 3,981 for the partitions' outputs at global route); top after the second ECO round met at SS and TT, -1.6 ps at FF on 1 endpoint (an `east_data` scan input; top-eco-3, sign-off); rebuilt and routed before any ECO round -11.7 ps at SS, -19.5 ps at TT, -25.8 ps at FF (230 endpoints, paths from the partitions' outputs; top-route-8, sign-off, with 10,540 hold cells at the tree and 4,046 at global route); after the first round -17.6 ps at SS, -44.8 ps at TT, -59.4 ps at FF (23 `east_data` registers behind the clock leaf buffers that the round moved, top-eco-2); routed before it -8.4 ps at SS, -9.2 ps at TT, -18.5 ps at FF (183; top-route-7), after 8,968 hold cells at the tree and 3,594 at global route, the kit's hold delay cells taken by shortfall (run top-route-5 needed 19,891 buffers and ended at -17.7 ps at FF) | partition-eco-9 (sign-off), partition-eco-8 (sign-off), partition-eco-7 (sign-off), top-route-9 (sign-off), top-eco-3 (sign-off), top-route-8 (sign-off), top-eco-2, top-route-7, top-cts-5, top-route-5 |
+| clock insertion and skew | the top balances each partition's pin against its view | routed and extracted at SS: partition registers 308.8 / 338.7 / 373.8 ps (min / mean / max), skew 64.9 ps, register files 194.5 to 358.2 ps after the ECO stage's clock gate balance (partition-eco-7; skew 103.0 ps in partition-route-3); top `core_clk` registers 572.4 / 653.0 / 771.9 ps, skew 199.5 ps, partition clock pins 205.5 to 243.2 ps, memories 485.0 to 625.5 ps, `fabric_clk` 221.0 to 259.9 ps (top-eco-3), all from `make clock-report` on the final databases; sign-off: partition port registers within 55.6 ps of the mean at every corner after the ECO stage (61.4 ps before); top 277 of 698 up to 96.9 ps at SS, and clock slew 116.4 ps against 60 at TT on 12 `east_data` clock pins (155.9 ps on 58 before the ECO stage moved their leaf buffers). Rebuilt with buffers every 30 um on the tree's wires and at its branch points and the clock gate balance by clock (top-route-8, routed, before any ECO round): top `core_clk` registers 737.1 / 780.6 / 852.0 ps, skew 115.0 ps, partition clock pins 310.0 to 355.1 ps, memories 576.3 to 754.3 ps, `fabric_clk` 233.5 to 260.9 ps; sign-off's port register skew passes at every corner; clock slew 220.6 ps at TT on 77 `east_data` clock pins, whose gated branch ends in leaf nets up to 113 um wide. Rebuilt on the partition's hand-off views with the leaf cut (top-route-9, routed, before the ECO stage): top `core_clk` registers 712.7 / 770.1 / 847.9 ps, skew 135.1 ps, partition clock pins 309.9 to 341.1 ps, memories 567.2 to 726.8 ps, `fabric_clk` 224.0 to 264.3 ps; partition registers 317.7 / 344.8 / 393.7 ps, skew 76.0 ps (partition-eco-9); sign-off's clock slew passes (36.7 ps at TT), and its port register skew fails: 70.7 ps against 55.6 at SS on 19 of 698 port registers, behind a parent net that the cut's copies load | partition-eco-7, top-eco-3, top-route-8, top-route-9 (`make clock-report`, sign-off) |
 | throughput, workload run | at least 3.96 nodes per cycle | 3.976 | bench (test=workload) |
 | virus run node rate | at least 3.96 nodes per cycle | 3.995 | bench (test=virus) |
 | per-ray loop | at most 12 cycles | 11 cycles, checked by an assertion in every run; 18 cycles a node for a lone ray including the cache | bench (test=directed) |
@@ -26,42 +26,44 @@ Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) wi
 | mutants | 26 of 30, 14 of 20 in control | top's draw 29 of 30 (96.7%), 19 of 20 in control (95%); the partition's draw 26 of 30 (86.7%, one more proved equivalent by the command), 16 of 20 in control (80%); five partition survivors answered by `make mutant-proofs` (one proved, four proved under stated conditions) | `signoff run --only mutants` |
 | partition cells | about 26,000 (limit 78,000 logic cells at synthesis) | 93,270 placed, 85,209 without buffers, ties and taps, 12,895 scan flops | partition-place-2 |
 | top's own cells | about 15,000 (limit 45,000) | 40,048 placed, 31,665 without buffers, ties and taps, 9,855 scan flops | top-place-8 |
-| SLVT share | at most 35% of cells | routed: partition 16.6% (16.8% before the ECO stage), top 6.9% (7.2% before the ECO stage; taps, ties, fill and decap not counted); placed: 19.5% and 9.4% | `make check-vt-share` on partition-eco-7 and top-eco-3; partition-place-2 and top-place-8 |
+| SLVT share | at most 35% of cells | routed: partition 16.4% (partition-eco-9), top 6.6% (top-route-9, before the ECO stage; taps, ties, fill and decap not counted); on the machine before this one 16.6% and 6.9% after the ECO stages; placed: 19.5% and 9.4% | `make check-vt-share` on partition-eco-9 and top-route-9; partition-eco-7 and top-eco-3; partition-place-2 and top-place-8 |
 | partition outline | about 1.4:1 at 56% | 192.9 x 139.1 um die, core 1.400:1, 56.1% | partition-place-2 |
 | partition pins | all on the north edge | all 734 signal pins on the north edge | partition-place-2 |
 | top outline and channels | channels at most 12 um, strip about 70 um | 398.1 x 376.4 um, channels 10.0 um, strip 96.1 um (raised for routing, see the specification) | top-place-5, `make check-top-floorplan` |
 | macros | 44, in mirrored pairs | 44 (36 in the partitions, 8 at the top), pairs mirrored, pins facing the crossbar | `make check-top-floorplan` on top-place-8 |
-| top global route | no overflow | placed floorplan 0 after 30 rip-up iterations; after the tree with the bank row spread 0, and 0 again after the repair at global route (top-route-7); on the old bank row the route after the repair overflowed (top-route-6); rebuilt with the new tree, 0 before and after the repair (top-route-8) | top-place-5, top-route-7, top-route-6, top-route-8 |
+| top global route | no overflow | placed floorplan 0 after 30 rip-up iterations; after the tree with the bank row spread 0, and 0 again after the repair at global route (top-route-7); on the old bank row the route after the repair overflowed (top-route-6); rebuilt with the new tree, 0 before and after the repair (top-route-8), and again on the hand-off views (top-route-9) | top-place-5, top-route-7, top-route-6, top-route-8, top-route-9 |
 | scan | four chains per partition, four at the top (three core, one fabric) | partition 4 chains of 3,223 to 3,224 flops, shifted at netlist level; top 3 x 2,574 on core_clk and 2,132 on fabric_clk | partition-place-2 (`make scan-shift`), top-place-8 |
 | protocol models | no error | fill protocol, lookup pipeline and reset handshake models pass, each planted fault caught | `make model` |
 | four-state run | no control output unknown after reset | 0 unknowns in 1,252 core and 1,112 fabric samples, as written and in mux form | `make xcheck` |
-| static IR drop at 1.25 times virus power | 3% shared: 0.4% partition, 2.0% top at the virus run's own power | partition 1.17% on VDD and 1.06% on VSS at the virus run's power, local to the ray store register files (average 0.23 mV), whose macro grid gives each file six M5-M6 crossings; top 3.73% on VDD and 4.04% on VSS at the partitions' supply pins, fed at the bump points on M9 (top-eco-3), and 2.27% on VDD and 2.46% on VSS at the tag RAMs west of the strip with M8 and M9 at the rules' width and density (top-route-8); sum at 1.25 times: 6.12% on VDD and 6.38% on VSS against 3% (top-eco-3 with partition-eco-7), 4.30% on VDD and 4.41% on VSS (top-route-8 with partition-eco-9, `make ir-sum`); the partition's figures are the same after its second ECO round, and again when rebuilt | partition-eco-7, partition-eco-8 (sign-off), partition-eco-9 (sign-off), top-eco-3 (sign-off), top-route-8 (sign-off) |
-| routing, DRC, LVS | sign-off | partition: 0 router violations after six passes (1 h 18 min on ten threads), antenna 0, and again 0 after the ECO stage's whole route from the guides (seven passes, 73.8 min on ten threads, partition-eco-7), sign-off routing and LVS PASS, sign-off DRC PASS; after the second round's whole route 0 router violations (eight passes, 85.2 min), sign-off LVS and DRC PASS, and sign-off routing FAIL on one M4 corner spacing at the north edge, a rule the router does not check (partition-eco-8); rebuilt, 0 router violations after eight passes (78.1 min) and sign-off routing, LVS and DRC PASS (partition-eco-9); top: 0 router violations and 0 antenna after the ECO stage's whole route from the guides (nine passes, 83 min on eight threads, top-eco-2) and again after the second round's incremental route (five passes, 43 min, top-eco-3), where the first route had stopped by an iteration limit with 14 violations in the crossbar gap (top-route-7; 4,623 on the old bank row, top-route-5); sign-off's routing and LVS items pass on it; sign-off DRC PASS on the 304 of the die's 1,520 windows that its deck samples, with the markers of the rules that stock blocks break too left unjudged, as the command does; rebuilt with the new tree and grid, the top's first route ends at 0 violations after eight passes (83.6 min on eight threads), and sign-off routing, LVS and DRC PASS on it (top-route-8) | partition-eco-9, partition-eco-8, partition-eco-7, top-eco-3, top-eco-2, top-route-7, top-route-8 |
+| static IR drop at 1.25 times virus power | 3% shared: 0.4% partition, 2.0% top at the virus run's own power | partition 1.17% on VDD and 1.06% on VSS at the virus run's power, at the ray store register files (partition-eco-9, the same figures since partition-eco-7); top 2.54% on VDD and 2.96% on VSS at the partitions' supply pins, each copy counted at its own run's 93.62 mW (top-route-9); sum at 1.25 times 4.63% on VDD and 5.02% on VSS against 3% (`make ir-sum` on top-route-9 and partition-eco-9). The command adds the locked SRAM power to the power that the kit's Liberty gives each memory, where the requirements give the SRAM power for IR as those figures alone; with the requirement's figures the project's own analyses read 0.58% in the partition (a BUFx24 clock buffer; 0.12% at the register files) and 1.32% on VDD and 1.56% on VSS at the top. Earlier top figures: 2.27% and 2.46% with the partitions counted at 0 W (top-route-8), 3.73% and 4.04% with the old M8/M9 straps (top-eco-3) | partition-eco-9 (sign-off), top-route-9 (sign-off), partition-ir-1, top-ir-1, top-route-8 (sign-off), top-eco-3 (sign-off) |
+| routing, DRC, LVS | sign-off | partition: 0 router violations after six passes (1 h 18 min on ten threads), antenna 0, and again 0 after the ECO stage's whole route from the guides (seven passes, 73.8 min on ten threads, partition-eco-7), sign-off routing and LVS PASS, sign-off DRC PASS; after the second round's whole route 0 router violations (eight passes, 85.2 min), sign-off LVS and DRC PASS, and sign-off routing FAIL on one M4 corner spacing at the north edge, a rule the router does not check (partition-eco-8); rebuilt, 0 router violations after eight passes (78.1 min) and sign-off routing, LVS and DRC PASS (partition-eco-9); top: 0 router violations and 0 antenna after the ECO stage's whole route from the guides (nine passes, 83 min on eight threads, top-eco-2) and again after the second round's incremental route (five passes, 43 min, top-eco-3), where the first route had stopped by an iteration limit with 14 violations in the crossbar gap (top-route-7; 4,623 on the old bank row, top-route-5); sign-off's routing and LVS items pass on it; sign-off DRC PASS on the 304 of the die's 1,520 windows that its deck samples, with the markers of the rules that stock blocks break too left unjudged, as the command does; rebuilt with the new tree and grid, the top's first route ends at 0 violations after eight passes (83.6 min on eight threads), and sign-off routing, LVS and DRC PASS on it (top-route-8); rebuilt on the partition's hand-off views, 0 violations after nine passes (87.0 min on eight threads) and sign-off routing PASS (top-route-9; DRC and LVS not run) | partition-eco-9, partition-eco-8, partition-eco-7, top-eco-3, top-eco-2, top-route-7, top-route-8, top-route-9 |
 | netlist against RTL | equivalent | partition: equivalence, RTL and gate-level checks pass on the routed netlist after the ECO stage (scan held off), and the bench passes on it from random starts, after both rounds | partition-eco-7, partition-eco-8 (sign-off) |
-| flat timing | sign-off | both levels' routed netlists and SPEFs after their ECO stages, four partition copies, 500,162 instances, port budgets counted from the top's own 7,749 `core_clk` registers as at sign-off, where the partitions are blocks: setup -6.3 ps at SS (TNS -56.6 ps, inside partition 1: register file write data, as the partition's own sign-off finds), +278.1 ps at FF, +217.2 ps at TT; hold -10.1 ps at SS, -8.9 ps at FF and -10.7 ps at TT, all on the partition's scan inputs between clock gate branches, as its own sign-off finds. Before the ECO stages the paths from the partitions' outputs read 14.6 ps worse here than sign-off read them on the partition's view (-33.1 against -18.5 ps at FF, top-route-7 with partition-route-3); with their 20 ps target they are no longer among the worst. Counted over all 59,365 registers, the partitions' included, the mean of `core_clk` read 547.5 ps against 642.8 ps at SS (`make flat-timing FLAT_PARASITICS=spef`). The rebuilt top routed before any ECO round with the partition's hand-off set (508,333 instances): setup -28.2 ps at SS inside partition 1 (the ray store write mask, as the partition's sign-off finds), met at FF and TT; hold -44.4 ps at SS, -41.4 ps at FF and -42.0 ps at TT on paths from the partitions' outputs, which the top's ECO stage repairs | top-eco-3 with partition-eco-7, top-route-8 with partition-eco-9 |
+| flat timing | sign-off | both levels' routed netlists and SPEFs after their ECO stages, four partition copies, 500,162 instances, port budgets counted from the top's own 7,749 `core_clk` registers as at sign-off, where the partitions are blocks: setup -6.3 ps at SS (TNS -56.6 ps, inside partition 1: register file write data, as the partition's own sign-off finds), +278.1 ps at FF, +217.2 ps at TT; hold -10.1 ps at SS, -8.9 ps at FF and -10.7 ps at TT, all on the partition's scan inputs between clock gate branches, as its own sign-off finds. Before the ECO stages the paths from the partitions' outputs read 14.6 ps worse here than sign-off read them on the partition's view (-33.1 against -18.5 ps at FF, top-route-7 with partition-route-3); with their 20 ps target they are no longer among the worst. Counted over all 59,365 registers, the partitions' included, the mean of `core_clk` read 547.5 ps against 642.8 ps at SS (`make flat-timing FLAT_PARASITICS=spef`). The top of run top-route-8, routed before any ECO round, with the partition's hand-off set (508,333 instances): setup -28.2 ps at SS inside partition 1 (the ray store write mask, as the partition's sign-off finds), met at FF and TT; hold -44.4 ps at SS, -41.4 ps at FF and -42.0 ps at TT on paths from the partitions' outputs. The top rebuilt on the hand-off views (top-route-9, before its ECO stage; 510,942 instances): setup the same, hold -14.0 ps at SS, -28.2 ps at FF and -23.4 ps at TT, worst from `u_partition_2/u_control/node_req_valid` | top-eco-3 with partition-eco-7, top-route-8 and top-route-9 with partition-eco-9 |
 
 ## Status
 
 The RTL is frozen at commit 6811a50 (see the specification, section RTL freeze): from there on, a change to `rtl/` names in its commit the report, review finding or failing test that calls for it.
 
-Closed: the specification, interface and design review documents; the full RTL at its planned structure (LANES = 4); the reference model and the exact double-precision traversal; the testbench, every run passing at both levels, with full line coverage and both levels' mutation bars met; the three protocol models; constraints for both levels and both modes; both levels placed within the stage's slack target; the scan chains of both levels, each chain end through a port buffer; the four-state run; the project's own checks, each with its fault case; the hand-off view writer and `make signoff`; the partition rebuilt from its sources and routed with its repair at global route (0 router and antenna violations), the ECO stage on it with a whole route from the guides (0 router violations) and the tree step's clock gate balance, which closes the port register skew, its hand-off views, and one whole sign-off run on the result with its figures recorded, in which clocks, equivalence, the RTL and gate-level checks, the bench on the netlist, power, LVS, routing, placement, grid, structure, parasitics, corners, crossings, macros, constraints and coverage pass. The top routed, extracted and streamed to GDS on the partition's views, and its ECO stage routed clean with a whole route from the guides, with one whole sign-off run on each; flat timing and the two-level IR sum run on both routed levels. On this machine: the partition rebuilt through its second ECO round with hold met at every corner and sign-off routing, LVS and DRC passing (run partition-eco-9); the top rebuilt to a clean first route, on which the port register skew, routing, LVS and DRC pass (run top-route-8).
+Closed: the specification, interface and design review documents; the full RTL at its planned structure (LANES = 4); the reference model and the exact double-precision traversal; the testbench, every run passing at both levels, with full line coverage and both levels' mutation bars met; the three protocol models; constraints for both levels and both modes; both levels placed within the stage's slack target; the scan chains of both levels, each chain end through a port buffer; the four-state run; the project's own checks, each with its fault case; the hand-off view writer and `make signoff`; the partition rebuilt from its sources and routed with its repair at global route (0 router and antenna violations), the ECO stage on it with a whole route from the guides (0 router violations) and the tree step's clock gate balance, which closes the port register skew, its hand-off views, and one whole sign-off run on the result with its figures recorded, in which clocks, equivalence, the RTL and gate-level checks, the bench on the netlist, power, LVS, routing, placement, grid, structure, parasitics, corners, crossings, macros, constraints and coverage pass. The top routed, extracted and streamed to GDS on the partition's views, and its ECO stage routed clean with a whole route from the guides, with one whole sign-off run on each; flat timing and the two-level IR sum run on both routed levels. On this machine: the partition rebuilt through its second ECO round with hold met at every corner and sign-off routing, LVS and DRC passing (run partition-eco-9); the top rebuilt from synthesis on the partition's hand-off views to a clean first route with setup met at every corner and sign-off's clock slew passing (run top-route-9).
 
 Open, each listed in `signoff/pending` with its figure:
 
 - Partition timing after the second round of the ECO stage, rebuilt on this machine (run partition-eco-9, the hand-off set): hold met at every corner; setup -24.6 ps at SS on 35 endpoints, the write mask pins of the ray store register files in the south-west corner behind long nets from ray control and a chain of four buffers, against the files' early clock. The round's repair met setup at +5.3 ps on estimates of the changed nets, and its whole route from the guides moved every net and took 30 ps, as the first round's did (run rebuild-1). On the machine before this one the same round (run partition-eco-8) met setup and left hold -3.1 ps at FF, from its clock gate balance, which the round now leaves out.
 - Partition slew: 38 scan enable pins up to 0.338 ns against 0.32 at SS, 48 up to 0.362 ns at FF (run partition-eco-9), on one net that a BUFx24, the kit's largest buffer, drives to 110 loads. The round's slew fix split another such net and sized two drivers; this one read under its 290 ps threshold before the whole route. The constraints set no fanout limit, so the placement repair builds no tree under the scan enable.
-- Partition IR drop: 1.17% on VDD against its 0.4% share, at the ray store register files, and 0.6% at clock buffer clusters. Sign-off's current report shows each 5.6 mW file fed by two M5 straps with three M5-M6 crossings each (1.0 to 1.66 mA a crossing). A grid with M5 and M6 at a 2.7 um pitch and the files' straps at 1.2 um had no overflow at the first global route, but the route of the nets repaired at global route stopped on congestion (GRT-0232) at a 10 ps hold target (run partition-route-4) and at 5 ps (run partition-route-5), so the grid is back as routed.
+- Partition IR drop: 1.17% on VDD against its 0.4% share, at the ray store register files, each of which the command counts at 5.6 mW (see the IR bullet below). The drop lies below the M6 pins, in the files' 0.12 um M5 straps and their two single V4 cuts at each M4 rail (run partition-ir-1). A grid with M5 and M6 at a 2.7 um pitch and the files' straps at 1.2 um had no overflow at the first global route, but the route of the nets repaired at global route stopped on congestion (GRT-0232) at a 10 ps hold target (run partition-route-4) and at 5 ps (run partition-route-5), so the grid is back as routed.
 - The partition is 3.3 times the planned 26,000 cells and over the locked 78,000-cell synthesis bar; the top's own logic is about twice its estimate.
-- The top rebuilt on this machine (run top-route-8, routed before any ECO round, on the views of the partition's first ECO round so that it could start while the second ran; not the hand-off set): one whole sign-off ends SIGNOFF OPEN with 24 groups passing, routing, LVS, DRC and gate-level simulation among them, and the port register skew passing at every corner. Open: hold -11.7 ps at SS and -25.8 ps at FF (230 endpoints, paths from the partitions' outputs, for the ECO stage); 78 pins up to 1.018 ns of slew on the `scan_mode` net, which the flow's repair leaves alone and the ECO stage frees; clock slew 220.6 ps against 60 at TT on 77 `east_data` clock pins, whose gated branch ends in leaf nets up to 113 um wide; IR drop 2.27% on VDD and 2.46% on VSS against 2.0%, now at the tag RAMs west of the strip. The tree step now cuts leaf nets wider than 30 um and moves leaf buffers to their registers (`flow/common/clock_leaves.tcl`): from the tree database of this run, with placement estimates at SS, the `east_data` clock pins fell from 183.4 to 21.4 ps, and a whole tree step with it ran clean; it has no routed figure yet.
-- The top after its ECO stage (run top-eco-3, on the machine before this one, on the partition's first-round views of that time): the first round (run top-eco-2) moved seven clock leaf buffers of the east result return tree to their registers, freed `scan_en` and `scan_mode` for the design repair, repaired hold with a 20 ps target on the endpoints the partitions drive, and routed the whole top again from its guides to 0 violations (14 and 3 LVS shorts before, run top-route-7). Its repair was timed on the old extraction, where the moved buffers keep their old wires; routed, one of them read 121.3 ps at FF and 23 `east_data` endpoints missed hold by up to 59.4 ps. The second round (run top-eco-3), timed on the first's extraction and routed incrementally, repaired them: sign-off reads setup met at every corner and hold -1.6 ps at FF on one endpoint. Still open: 17 slew pins up to 0.348 ns at SS on inverters that drive node words to the partitions, whose routes the whole route made longer and which the design repair found and did not change; clock slew 116.4 ps at TT on 12 `east_data` clock pins; port register skew 96.9 ps at SS, from the tree's register skew of 199.5 ps, traced to long third-level nets on the strip's east half and the miss unit's gated branches (run top-cts-5); IR drop 3.73% on VDD and 4.04% on VSS against the top's 2.0%.
-- The two levels' IR drops add to 4.30% on VDD and 4.41% on VSS at 1.25 times the virus power, against 3% (`make ir-sum` on runs partition-eco-9 and top-route-8; 6.12% and 6.38% with the top of run top-eco-3).
-- Flat timing across the hierarchy on the rebuilt top before its ECO stage and the partition's hand-off set (runs top-route-8, partition-eco-9): setup -28.2 ps at SS inside partition 1, as the partition's own sign-off finds; hold -44.4 / -41.4 / -42.0 ps at SS / FF / TT on paths from the partitions' outputs, which the top's ECO stage repairs. After both ECO stages on the machine before this one (runs top-eco-3, partition-eco-7): setup -6.3 ps and hold -10.1 ps at SS, inside partition copies. Port budgets count from the top's own registers, as sign-off's do.
+- The top rebuilt from synthesis on the partition's hand-off views (run top-route-9, routed before its ECO stage), with the tree step's leaf cut, the `scan_mode` repair at the tree step and the hold pass on the partitions' outputs at global route: setup met at every corner, the `scan_mode` slew (1.018 ns in run top-route-8) and the clock slew (220.6 ps) gone. Open on the listed groups of sign-off: hold -3.3 ps at TT and -14.2 ps at FF (41 endpoints, paths from the partitions' outputs); 50 pins up to 0.414 ns of slew at SS on inverters and buffers that drive partition pins; port register skew 70.7 ps against 55.6 at SS (19 of 698), because the leaf cut hangs its copies on the parent net, one of which now reaches 11 leaf buffers over 83 x 58 um behind a long-wire buffer of the tree builder; IR drop 2.54% on VDD and 2.96% on VSS at the partitions' supply pins. DRC, LVS and the function checks were not run on this build.
+- The top's ECO stage is now one incremental round (run top-eco-5): the slew fix, hold to 8 ps by the own passes and 20 ps on the partitions' outputs. Its first try stopped on ODB-1200 in the resizer's hold repair, which took a half adder's own output for a load; the round now leaves hold to the own passes. The second try added 2,464 cells and routed incrementally; its router stopped once on DRT-1231 at a scan input after 53 minutes, and the round took the net back and routed again. The round's second route had not ended when these records were committed, so the round has no routed or sign-off figure; `make top-eco` runs it again from run top-route-9.
+- The earlier top after its ECO stage (run top-eco-3, on the machine before this one, on the partition's views of that time) met setup and had hold -1.6 ps at FF on one endpoint, 17 slew pins up to 0.348 ns, clock slew 116.4 ps on 12 `east_data` pins and port register skew 96.9 ps at SS.
+- IR drop and the locked SRAM power: the command adds `power.macro_mw` to the power that the kit's Liberty gives each memory at the virus run (2.42 mW for each fakeram7, 4.84 mW for each register file), so that a tag RAM draws 3.05 mW and a ray store file 5.6 mW, where the requirements give the SRAM power for IR as 0.5 and 0.6 mW. The limit is the specification's and stays as it is. The project's own analyses with the requirement's figures (runs partition-ir-1, top-ir-1): the partition's worst point is then a BUFx24 clock buffer at 0.58% (over its 0.4%; the register files read 0.12%), and the top reads 1.32% on VDD and 1.56% on VSS, within its 2.0%; the two would add to about 2.4% and 2.7% at 1.25 times the virus power, an estimate, against 3%. A grid of three 0.216 um M5 strap pairs over each register file took the files from 8.17 to 1.77 mV with the command's power and left the global route as it was; it is not yet built (run partition-ir-1).
+- The two levels' IR drops as the command counts them add to 4.63% on VDD and 5.02% on VSS at 1.25 times the virus power, against 3% (`make ir-sum` on runs partition-eco-9 and top-route-9).
+- Flat timing across the hierarchy on the rebuilt top before its ECO stage and the partition's hand-off set (runs top-route-9, partition-eco-9): setup -28.2 ps at SS (TNS -2,155.6 ps) inside partition 1, the ray store write mask, as the partition's own sign-off finds, met at FF (+292.1 ps) and TT (+203.7 ps); hold -14.0 ps at SS, -28.2 ps at FF and -23.4 ps at TT, worst `u_partition_2/u_control/node_req_valid` to `u_node_cache.store_count[2][2]`, on paths from the partitions' outputs (all ten listed paths at FF, one at SS), against -44.4, -41.4 and -42.0 ps on run top-route-8 before its ECO stage. Port budgets count from the top's own registers, as sign-off's do.
 - Surviving mutants: the partition's draw keeps 14, 18, 24 and 27 in all modules and 99, 101, 103 and 109 in control; `make mutant-proofs` proves 14 equivalent and 99, 101, 103 and 109 equivalent in the functional mode from zero registers with node words answering open requests (the specification, section Mutants answered by proof), and 27 only delays an update within the interface's bound. The top's draw keeps the stack pointer's reset value (`make equivalence`) and one clock gate reset term, survivor 95, the change of the partition's survivor 99 in partition 2: a core reset with every slot busy, after which a ray takes slot 24 (the `reset` run), gives the same port trace with and without it, because the registers behind that gate are written before they are read (the specification, section Mutants of the top's draw).
 - The bench reaches odd clock ratios only through `+period_ns` on the core clock; a reset of one domain inside the other's handshake at such ratios is covered by the reset handshake model, not by a bench run.
-- Rebuild: the machine was replaced with an empty build folder, and the earlier databases, views and reports are gone; their figures stand in the run records. Rebuilt so far: the partition through its second ECO round, views and sign-off (runs rebuild-1, partition-eco-9), and the top to a routed GDS on the partition's first-round views with its sign-off and own checks (run top-route-8). Still to come: the top on the partition's hand-off views (the views are newer than the top's synthesis, so make rebuilds the top from there) through its three ECO rounds, its sign-off and the own checks on the hand-off sets, about seven hours of flow at eight threads. The stage outputs under `build/` are taken up by make when the folder survives, since unchanged inputs carry their commit's time.
-- Flow changes not yet run at full size: the tree step's leaf cut and move at the top (one tree step from run top-route-8's placement, no route); the slew fix's split ran at full size once (run partition-eco-9, one net) and left another net over the limit after the route. The top's clock gate balance by clock, its tree settings and its M8/M9 straps ran in run top-route-8; the partition's second ECO round without the balance ran in run partition-eco-9.
+- Rebuild: the machine was replaced with an empty build folder, and the earlier databases, views and reports are gone; their figures stand in the run records. Rebuilt so far: the partition through its second ECO round, views and sign-off (runs rebuild-1, partition-eco-9), and the top from synthesis on the partition's hand-off views to a routed GDS (run top-route-9). `make signoff` has not yet run end to end on this machine: it would take up the stage outputs under `build/`, since unchanged inputs carry their commit's time, run the top's ECO round, both sign-offs and the own checks.
+- Not yet in the flow: the partition grid of run partition-ir-1, and a leaf cut that bounds the parent nets that its copies load. The slew fix's split ran at full size once (run partition-eco-9, one net) and left another net over the limit after the route.
 - The hold pass of `flow/common/block_hold.tcl` repeats the selection loop of `flow/common/hold_fix.tcl`, which was left as it is so that the partition's stage inputs keep their content.
-- `make ci` took about 24 minutes on a clean clone of commit d06325d at four threads beside the top's detailed route, over the 20 minutes aimed at, because synthesis and placement of the partition take most of it.
+- `make ci` took about 28 minutes on a clean clone of commit f0e4fe0 at four threads beside the top's ECO route, over the 20 minutes aimed at, because synthesis and placement of the partition take most of it.
 
 ## Use
 
@@ -73,7 +75,7 @@ Test command: `make ci`
 | `make signoff` | every level from a clean checkout: the partition to GDS and its hand-off views, sign-off of the partition, the top to GDS on those views, sign-off of the top, then the project's own checks on the final databases |
 | `make partition-place`, `partition-cts`, `partition-grt`, `partition-route`, `partition-final` | the partition's flow stage by stage, a database saved after each |
 | `make partition-eco`, `make partition-eco-2` | the ECO stage on the routed partition (flow variant `eco`), and a second round on it, timed on the first round's extraction, with the slew fix and without the clock gate balance (variant `eco2`, the hand-off set) |
-| `make top-eco`, `make top-eco-2`, `make top-eco-3` | the same stage on the routed top (flow variant `eco`), a second round timed on the first round's extraction (variant `eco2`, routed incrementally), and a third with the slew fix (variant `eco3`, routed incrementally, the hand-off set, which sign-off reads) |
+| `make top-eco` | the same stage on the routed top in one round with the slew fix, routed incrementally (flow variant `eco`, the hand-off set, which sign-off reads) |
 | `make partition-views` | the partition's abstract and its slow, fast and typical timing views, one corner a session |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | the top's flow on the partition's views |
 | `make top-groute-placed` | global route of the placed top with a set number of rip-up iterations, and its congestion map |
