@@ -42,5 +42,5 @@ top-cts-6,jodhpur_rtu,ac9ed94,"tree step with the clock gate balance by clock, t
 top-route-8,jodhpur_rtu,89c8a65 (flow); d06325d (sign-off),"rebuilt from synthesis on the partition's first-round views: new tree settings and clock gate balance by clock, M8/M9 grid, first route to 0 violations, GDS; whole sign-off (SIGNOFF OPEN, 24 groups passing) and own checks; no ECO round",met (sign-off),0.0,"-11.7 / -25.8 (sign-off; 230 endpoints at FF)",0 (global route and the route after the repair),0 router violations; sign-off routing and DRC PASS,not recorded,not recorded,not recorded
 partition-ir-1,rtu_partition,f0e4fe0,"study on the routed hand-off set: grids rebuilt by pdngen and solved by analyze_power_grid with sign-off's power table, global route of the tree database for each (no repair, no detailed route)",not run,not run,not run,0 for every grid (raw 1149 to 1643),not run,not recorded,not recorded,not recorded
 top-route-9,jodhpur_rtu,90e76c7,"rebuilt from synthesis on the partition's hand-off views with the leaf cut, scan_mode design repair and block hold pass at global route; first route to 0 violations, GDS; sign-off of slack, electrical, clocks, ir, power, routing, levels, parasitics and corners (SIGNOFF PARTIAL)",+3.8 (sign-off),0.0,"met / -14.2 (sign-off; 41 endpoints at FF)",0 (global route and the route after the repair),0 router violations; sign-off routing PASS,not recorded,not recorded,not recorded
-top-eco-5,jodhpur_rtu,874004f,"ECO stage in one incremental round on run top-route-9: first try stopped on ODB-1200 in the resizer's hold repair; second try repaired (2,464 cells) and routed incrementally, restarted once after DRT-1231; not finished",+3.8 (stage timing before the route),0.0,"+9.3 / -14.2 (stage timing, changed nets estimated)",not recorded,not finished,not recorded,not recorded,not recorded
+top-eco-5,jodhpur_rtu,874004f,"ECO stage in one incremental round on run top-route-9: first try stopped on ODB-1200 in the resizer's hold repair; second try repaired (2,464 cells) and routed incrementally, restarted once after DRT-1231, and ended with 974 router violations; stopped before its final report",+2.9 (stage timing on its own extraction),0.0,"+4.9 / -14.5 (stage timing on its own extraction)",not recorded,974 router violations,not recorded,not recorded,not recorded
 top-ir-1,jodhpur_rtu,874004f,"study on the routed top of run top-route-9: analyze_power_grid with sign-off's power table and bump points, as sign-off counts and with the requirement's memory power",not run,not run,not run,not run,not run,not recorded,not recorded,not recorded

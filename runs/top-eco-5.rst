@@ -34,4 +34,19 @@ Second try
 
 The worst FF endpoint, ``u_node_cache.store_count[2][2]`` behind ``u_partition_2/node_req_valid``, stays at -14.2 ps on the estimates: both passes left it (they take a pin only while its setup slack exceeds 60 ps; its setup slack was not read). The router stopped on a pin access point in its third pass, on a scan input whose net the change had not touched; the stage took that net's wires back and started the route again.
 
-Not finished: the second route was still running when this record was committed, and the round has no routed database, extraction or sign-off figure.
+The second route ended at its iteration limit with violations that no pass removed after the sixth:
+
+.. code-block:: text
+
+   detailed route violations by pass: 4563, 1965, 1914, 990, 978, 974, 974 ... 974 (64 passes)
+   eco: detailed route 2 took 78.8 minutes
+   eco: 974 detailed route violations, 0 antenna rounds
+               M1     M2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl    0      0      0     10      0      4      0     22      0
+   Metal Sp.  191    427     26      0      6      0      0      0      0
+   Short        0    180     14      0      3      0      2      0      0
+   eolKeepOut   0     30     24      0     10      0      0      0      3
+   eco after, slow: setup 2.9 ps, hold 4.9 ps
+   eco after, fast: setup 291.8 ps, hold -14.5 ps (4 endpoints)
+
+The first route had stood at 996 violations after its second pass with the same M1 and M2 spacing classes, so the restart did not cause them. The likely cause is the one of the partition's incremental rounds (runs partition-eco-5 and -6), new cells within M1 spacing of routed neighbours' pin vias, whose wires an incremental route does not rip up; the markers' places were not checked against the new cells. The round was stopped before its final report, and its database and GDS were moved out of the build folder, so that make runs the round again. The round now routes every net again from its guides (``TOP_ECO_REROUTE_ALL`` = 1 in ``flow/jodhpur_rtu/top.mk``), as the first round of run top-eco-2 did (0 violations, 83 minutes); not yet run.

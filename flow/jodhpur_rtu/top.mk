@@ -64,12 +64,13 @@ top-sources: top-floorplan
 # The stage of the partition (flow/common/eco.tcl) as flow variant eco of the top: the patch moves clock leaf
 # buffers that stand away from their registers, then repair on the routed extraction with scan_en and
 # scan_mode free for the design repair, hold to a 20 ps target on the endpoints that the partitions' outputs
-# reach, drivers of pins over 300 ps sized up, legalisation of new and moved cells only, and an incremental
-# route, which takes the wires of nets without pin access (DRT-1231) back to the router and tries again.
-# Until run top-route-9 the stage took three rounds: a whole route from the guides, since the first route
-# left violations at its iteration limit (run top-route-7), then two incremental rounds for the hold of moved
-# leaf buffers and for slew (runs top-eco-2, top-eco-3). The tree step now cuts and moves the leaves, the
-# global route repair takes the partitions' outputs and the scan_mode fan-out, and the first route ends clean.
+# reach, drivers of pins over 300 ps sized up, legalisation of new and moved cells only, and a whole detailed
+# route from the guides. Until run top-route-9 the stage took three rounds: a whole route, since the first
+# route left violations at its iteration limit (run top-route-7), then two incremental rounds for the hold of
+# moved leaf buffers and for slew (runs top-eco-2, top-eco-3). The tree step now cuts and moves the leaves,
+# the global route repair takes the partitions' outputs and the scan_mode fan-out, and the first route ends
+# clean. Routed incrementally, the round's 2,464 new cells left 974 violations (191 M1 and 427 M2 spacing,
+# 180 M2 shorts) that sixty router passes did not change (run top-eco-5).
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/jodhpur_rtu/eco
 TOP_ECO_SOURCE ?= $(TOP_WORK)/results/asap7/jodhpur_rtu/base/6_final.odb
 TOP_ECO_SPEF ?= $(TOP_WORK)/results/asap7/jodhpur_rtu/base/6_final.spef
@@ -77,7 +78,7 @@ TOP_ECO_SDC = $(CURDIR)/constraints/jodhpur_rtu/func_scan_off.sdc $(CURDIR)/cons
 # the second round of run top-eco-3 repaired to 5 ps on estimates and left one endpoint at -1.6 ps at FF
 TOP_ECO_HOLD_MARGIN ?= 8
 TOP_ECO_SLEW_THRESHOLD ?= 300
-TOP_ECO_REROUTE_ALL ?= 0
+TOP_ECO_REROUTE_ALL ?= 1
 # flat timing read the paths from the partitions' outputs about 15 ps worse than their timing views at FF
 # (flow/common/block_hold.tcl)
 TOP_ECO_BLOCK_HOLD_TARGET ?= 20

@@ -10,7 +10,7 @@ The picture is the top after placement (run top-place-5), drawn by `scripts/layo
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each. Bench, coverage and mutant figures are from `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels on commit 06677b2's RTL and bench; the top's bench, coverage and mutants gave the same figures again on commit afb80d3's bench (`runs/excerpts/top_mutants_afb80d3.txt`), and the partition's whole sign-off of run partition-eco-9 passed its bench, coverage and mutants again. The partition's routed figures come from one whole `signoff run signoff/rtu_partition.toml -j 6 --record` (on commit f14cf68) on the second round of its ECO stage as rebuilt on this machine, run partition-eco-9 (variant `eco2`, flow of commit d7e6fe6, the hand-off set), whose figures `runs/signoff.csv` holds; it ends SIGNOFF OPEN with size, ir, slack and electrical open and 23 groups passing (result lines in `runs/excerpts/signoff_rtu_partition_eco9.txt`). The top was rebuilt from synthesis on that hand-off set, with the tree step's leaf cut and the new repairs at the tree and global route, to a routed GDS (run top-route-9, variant `base`, flow of commit 90e76c7). Its figures come from `signoff run signoff/jodhpur_rtu.toml -D top_variant=base --only slack,electrical,clocks,ir,power,routing,levels,parasitics,corners -j 6` on it (SIGNOFF PARTIAL; result lines in `runs/excerpts/signoff_jodhpur_rtu_top_route_9.txt`) and from the own checks on it with the partition's hand-off set; DRC, LVS and the function checks were not run on this build. The top's whole sign-off runs are those of run top-route-8 (the same flow before these changes, on the partition's first-round views; `runs/excerpts/signoff_jodhpur_rtu_top_route_8.txt`), whose figures `runs/signoff.csv` holds for the top, and run top-eco-3 (the machine before this one). The top's hand-off set is now its ECO stage in one incremental round (variant `eco`, run top-eco-5); it has no sign-off figure yet. The IR studies of runs partition-ir-1 and top-ir-1 are the project's own analyses, not sign-off's. Nothing is signed off.
+Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each. Bench, coverage and mutant figures are from `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels on commit 06677b2's RTL and bench; the top's bench, coverage and mutants gave the same figures again on commit afb80d3's bench (`runs/excerpts/top_mutants_afb80d3.txt`), and the partition's whole sign-off of run partition-eco-9 passed its bench, coverage and mutants again. The partition's routed figures come from one whole `signoff run signoff/rtu_partition.toml -j 6 --record` (on commit f14cf68) on the second round of its ECO stage as rebuilt on this machine, run partition-eco-9 (variant `eco2`, flow of commit d7e6fe6, the hand-off set), whose figures `runs/signoff.csv` holds; it ends SIGNOFF OPEN with size, ir, slack and electrical open and 23 groups passing (result lines in `runs/excerpts/signoff_rtu_partition_eco9.txt`). The top was rebuilt from synthesis on that hand-off set, with the tree step's leaf cut and the new repairs at the tree and global route, to a routed GDS (run top-route-9, variant `base`, flow of commit 90e76c7). Its figures come from `signoff run signoff/jodhpur_rtu.toml -D top_variant=base --only slack,electrical,clocks,ir,power,routing,levels,parasitics,corners -j 6` on it (SIGNOFF PARTIAL; result lines in `runs/excerpts/signoff_jodhpur_rtu_top_route_9.txt`) and from the own checks on it with the partition's hand-off set; DRC, LVS and the function checks were not run on this build. The top's whole sign-off runs are those of run top-route-8 (the same flow before these changes, on the partition's first-round views; `runs/excerpts/signoff_jodhpur_rtu_top_route_8.txt`), whose figures `runs/signoff.csv` holds for the top, and run top-eco-3 (the machine before this one). The top's hand-off set is now its ECO stage in one round (variant `eco`); its run on this build (top-eco-5) ended with 974 router violations, so it has no sign-off figure. The IR studies of runs partition-ir-1 and top-ir-1 are the project's own analyses, not sign-off's. Nothing is signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -53,7 +53,7 @@ Open, each listed in `signoff/pending` with its figure:
 - Partition IR drop: 1.17% on VDD against its 0.4% share, at the ray store register files, each of which the command counts at 5.6 mW (see the IR bullet below). The drop lies below the M6 pins, in the files' 0.12 um M5 straps and their two single V4 cuts at each M4 rail (run partition-ir-1). A grid with M5 and M6 at a 2.7 um pitch and the files' straps at 1.2 um had no overflow at the first global route, but the route of the nets repaired at global route stopped on congestion (GRT-0232) at a 10 ps hold target (run partition-route-4) and at 5 ps (run partition-route-5), so the grid is back as routed.
 - The partition is 3.3 times the planned 26,000 cells and over the locked 78,000-cell synthesis bar; the top's own logic is about twice its estimate.
 - The top rebuilt from synthesis on the partition's hand-off views (run top-route-9, routed before its ECO stage), with the tree step's leaf cut, the `scan_mode` repair at the tree step and the hold pass on the partitions' outputs at global route: setup met at every corner, the `scan_mode` slew (1.018 ns in run top-route-8) and the clock slew (220.6 ps) gone. Open on the listed groups of sign-off: hold -3.3 ps at TT and -14.2 ps at FF (41 endpoints, paths from the partitions' outputs); 50 pins up to 0.414 ns of slew at SS on inverters and buffers that drive partition pins; port register skew 70.7 ps against 55.6 at SS (19 of 698), because the leaf cut hangs its copies on the parent net, one of which now reaches 11 leaf buffers over 83 x 58 um behind a long-wire buffer of the tree builder; IR drop 2.54% on VDD and 2.96% on VSS at the partitions' supply pins. DRC, LVS and the function checks were not run on this build.
-- The top's ECO stage is now one incremental round (run top-eco-5): the slew fix, hold to 8 ps by the own passes and 20 ps on the partitions' outputs. Its first try stopped on ODB-1200 in the resizer's hold repair, which took a half adder's own output for a load; the round now leaves hold to the own passes. The second try added 2,464 cells and routed incrementally; its router stopped once on DRT-1231 at a scan input after 53 minutes, and the round took the net back and routed again. The round's second route had not ended when these records were committed, so the round has no routed or sign-off figure; `make top-eco` runs it again from run top-route-9.
+- The top's ECO stage is now one round (run top-eco-5): the slew fix, hold to 8 ps by the own passes and 20 ps on the partitions' outputs. Its first try stopped on ODB-1200 in the resizer's hold repair, which took a half adder's own output for a load; the round now leaves hold to the own passes. The second try added 2,464 cells (stage timing +3.8 ps setup at SS, -14.2 ps hold at FF on 2 endpoints) and routed incrementally: the router stopped once on DRT-1231, and the restarted route ended with 974 violations (M1 and M2 spacing, M2 shorts) that sixty passes did not change. The round now routes every net again from its guides, as the first round of run top-eco-2 did; not yet run, so the top's hand-off set has no routed or sign-off figure.
 - The earlier top after its ECO stage (run top-eco-3, on the machine before this one, on the partition's views of that time) met setup and had hold -1.6 ps at FF on one endpoint, 17 slew pins up to 0.348 ns, clock slew 116.4 ps on 12 `east_data` pins and port register skew 96.9 ps at SS.
 - IR drop and the locked SRAM power: the command adds `power.macro_mw` to the power that the kit's Liberty gives each memory at the virus run (2.42 mW for each fakeram7, 4.84 mW for each register file), so that a tag RAM draws 3.05 mW and a ray store file 5.6 mW, where the requirements give the SRAM power for IR as 0.5 and 0.6 mW. The limit is the specification's and stays as it is. The project's own analyses with the requirement's figures (runs partition-ir-1, top-ir-1): the partition's worst point is then a BUFx24 clock buffer at 0.58% (over its 0.4%; the register files read 0.12%), and the top reads 1.32% on VDD and 1.56% on VSS, within its 2.0%; the two would add to about 2.4% and 2.7% at 1.25 times the virus power, an estimate, against 3%. A grid of three 0.216 um M5 strap pairs over each register file took the files from 8.17 to 1.77 mV with the command's power and left the global route as it was; it is not yet built (run partition-ir-1).
 - The two levels' IR drops as the command counts them add to 4.63% on VDD and 5.02% on VSS at 1.25 times the virus power, against 3% (`make ir-sum` on runs partition-eco-9 and top-route-9).
@@ -75,7 +75,7 @@ Test command: `make ci`
 | `make signoff` | every level from a clean checkout: the partition to GDS and its hand-off views, sign-off of the partition, the top to GDS on those views, sign-off of the top, then the project's own checks on the final databases |
 | `make partition-place`, `partition-cts`, `partition-grt`, `partition-route`, `partition-final` | the partition's flow stage by stage, a database saved after each |
 | `make partition-eco`, `make partition-eco-2` | the ECO stage on the routed partition (flow variant `eco`), and a second round on it, timed on the first round's extraction, with the slew fix and without the clock gate balance (variant `eco2`, the hand-off set) |
-| `make top-eco` | the same stage on the routed top in one round with the slew fix, routed incrementally (flow variant `eco`, the hand-off set, which sign-off reads) |
+| `make top-eco` | the same stage on the routed top in one round with the slew fix and a whole route from the guides (flow variant `eco`, the hand-off set, which sign-off reads) |
 | `make partition-views` | the partition's abstract and its slow, fast and typical timing views, one corner a session |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | the top's flow on the partition's views |
 | `make top-groute-placed` | global route of the placed top with a set number of rip-up iterations, and its congestion map |
