@@ -44,3 +44,5 @@ partition-ir-1,rtu_partition,f0e4fe0,"study on the routed hand-off set: grids re
 top-route-9,jodhpur_rtu,90e76c7,"rebuilt from synthesis on the partition's hand-off views with the leaf cut, scan_mode design repair and block hold pass at global route; first route to 0 violations, GDS; sign-off of slack, electrical, clocks, ir, power, routing, levels, parasitics and corners (SIGNOFF PARTIAL)",+3.8 (sign-off),0.0,"met / -14.2 (sign-off; 41 endpoints at FF)",0 (global route and the route after the repair),0 router violations; sign-off routing PASS,not recorded,not recorded,not recorded
 top-eco-5,jodhpur_rtu,874004f,"ECO stage in one incremental round on run top-route-9: first try stopped on ODB-1200 in the resizer's hold repair; second try repaired (2,464 cells) and routed incrementally, restarted once after DRT-1231, and ended with 974 router violations; stopped before its final report",+2.9 (stage timing on its own extraction),0.0,"+4.9 / -14.5 (stage timing on its own extraction)",not recorded,974 router violations,not recorded,not recorded,not recorded
 top-ir-1,jodhpur_rtu,874004f,"study on the routed top of run top-route-9: analyze_power_grid with sign-off's power table and bump points, as sign-off counts and with the requirement's memory power",not run,not run,not run,not run,not run,not recorded,not recorded,not recorded
+top-eco-6,jodhpur_rtu,60a3f01,"ECO round on run top-route-9 with a whole route from the guides (12 passes, 107.2 min), GDS; make signoff on the kept build: both whole sign-offs (partition SIGNOFF OPEN; top SIGNOFF FAIL on gatesim and record, open on ir, slack, clocks, electrical, levels), scan shift and own checks",+11.5 (sign-off),0.0,"met / -14.3 (sign-off; 4 endpoints at FF, -5.1 at TT)",not recorded,0 router violations; sign-off routing and DRC PASS,8327.2 (sign-off),not recorded,not recorded
+top-cts-7,jodhpur_rtu,60a3f01,"study from run top-route-9's placement: tree step with the parent nets of cut leaves cut at 60 um, then the global route stage with its repair (scratch build, no detailed route)",-0.4 (global route stage),not recorded,"+14.8 / -1.1 (global route stage)",0,not run,not recorded,not recorded,not recorded

@@ -4,16 +4,16 @@ jodhpur_rtu,bench_nodes_per_cycle,3.976
 jodhpur_rtu,bench_virus_nodes_per_cycle,3.995
 jodhpur_rtu,bench_virus_window_end_ns,4272.9
 jodhpur_rtu,bench_virus_window_start_ns,2606.4
-jodhpur_rtu,cell_area_um2,7943.78
+jodhpur_rtu,cell_area_um2,8327.16
 jodhpur_rtu,core_area_um2,148164
 jodhpur_rtu,die_area_um2,149832
 jodhpur_rtu,excepted_endpoints,2412
 jodhpur_rtu,exceptions,12
-jodhpur_rtu,hold_slack_ns,-0.025787
+jodhpur_rtu,hold_slack_ns,-0.014305
 jodhpur_rtu,max_delays_ns,12.361
 jodhpur_rtu,period_ns,1.111
-jodhpur_rtu,power_mw,47.5475
-jodhpur_rtu,setup_slack_ns,0.002478
+jodhpur_rtu,power_mw,422.339
+jodhpur_rtu,setup_slack_ns,0.011467
 jodhpur_rtu,synth_cells,33994
 jodhpur_rtu,timed_endpoints,46842
 jodhpur_rtu,wire_length_um,737310

@@ -6,19 +6,19 @@ The design has two levels. The top, `jodhpur_rtu`, holds dispatch, the configura
 
 ![The top placed: four partitions mirrored round the 96 um strip, the node banks in the strip and the tag RAMs beyond them](doc/images/jodhpur_rtu_placed.png)
 
-The picture is the top after placement (run top-place-5), drawn by `scripts/layout_image.tcl` at 0.5 um per pixel; the power grid covers most of it. Its global-route congestion map after the clock tree, on the views of run partition-route-3 and with no overflow (run top-route-7, before the repair at global route), is `doc/images/jodhpur_rtu_congestion.png`, and the routed top as rebuilt on this machine on the partition's hand-off views, before its ECO stage (run top-route-9, 0.5 um per pixel; the M8 and M9 straps cover most of it), is `doc/images/jodhpur_rtu_routed.png`. The placed partition (run partition-place-2, pins along the north edge, register files in mirrored pairs along the south edge) is `doc/images/rtu_partition_placed.png`, and the routed partition after the second round of its ECO stage (run partition-eco-9, 0.2 um per pixel) is `doc/images/rtu_partition_routed.png`.
+The picture is the top after placement (run top-place-5), drawn by `scripts/layout_image.tcl` at 0.5 um per pixel; the power grid covers most of it. Its global-route congestion map after the clock tree, on the views of run partition-route-3 and with no overflow (run top-route-7, before the repair at global route), is `doc/images/jodhpur_rtu_congestion.png`, and the routed top after its ECO stage, the hand-off set (run top-eco-6, 0.5 um per pixel; the M8 and M9 straps cover most of it), is `doc/images/jodhpur_rtu_routed.png`. The placed partition (run partition-place-2, pins along the north edge, register files in mirrored pairs along the south edge) is `doc/images/rtu_partition_placed.png`, and the routed partition after the second round of its ECO stage (run partition-eco-9, 0.2 um per pixel) is `doc/images/rtu_partition_routed.png`.
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each. Bench, coverage and mutant figures are from `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels on commit 06677b2's RTL and bench; the top's bench, coverage and mutants gave the same figures again on commit afb80d3's bench (`runs/excerpts/top_mutants_afb80d3.txt`), and the partition's whole sign-off of run partition-eco-9 passed its bench, coverage and mutants again. The partition's routed figures come from one whole `signoff run signoff/rtu_partition.toml -j 6 --record` (on commit f14cf68) on the second round of its ECO stage as rebuilt on this machine, run partition-eco-9 (variant `eco2`, flow of commit d7e6fe6, the hand-off set), whose figures `runs/signoff.csv` holds; it ends SIGNOFF OPEN with size, ir, slack and electrical open and 23 groups passing (result lines in `runs/excerpts/signoff_rtu_partition_eco9.txt`). The top was rebuilt from synthesis on that hand-off set, with the tree step's leaf cut and the new repairs at the tree and global route, to a routed GDS (run top-route-9, variant `base`, flow of commit 90e76c7). Its figures come from `signoff run signoff/jodhpur_rtu.toml -D top_variant=base --only slack,electrical,clocks,ir,power,routing,levels,parasitics,corners -j 6` on it (SIGNOFF PARTIAL; result lines in `runs/excerpts/signoff_jodhpur_rtu_top_route_9.txt`) and from the own checks on it with the partition's hand-off set; DRC, LVS and the function checks were not run on this build. The top's whole sign-off runs are those of run top-route-8 (the same flow before these changes, on the partition's first-round views; `runs/excerpts/signoff_jodhpur_rtu_top_route_8.txt`), whose figures `runs/signoff.csv` holds for the top, and run top-eco-3 (the machine before this one). The top's hand-off set is now its ECO stage in one round (variant `eco`); its run on this build (top-eco-5) ended with 974 router violations, so it has no sign-off figure. The IR studies of runs partition-ir-1 and top-ir-1 are the project's own analyses, not sign-off's. Nothing is signed off.
+Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each. Bench, coverage and mutant figures are from `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels on commit 06677b2's RTL and bench; the top's bench, coverage and mutants gave the same figures again on commit afb80d3's bench (`runs/excerpts/top_mutants_afb80d3.txt`), and the partition's whole sign-off of run partition-eco-9 passed its bench, coverage and mutants again. The partition's routed figures come from one whole `signoff run signoff/rtu_partition.toml -j 6 --record` (on commit f14cf68) on the second round of its ECO stage as rebuilt on this machine, run partition-eco-9 (variant `eco2`, flow of commit d7e6fe6, the hand-off set), whose figures `runs/signoff.csv` holds; it ends SIGNOFF OPEN with size, ir, slack and electrical open and 23 groups passing (result lines in `runs/excerpts/signoff_rtu_partition_eco9.txt`). The top was rebuilt from synthesis on that hand-off set to a routed GDS (run top-route-9, variant `base`, flow of commit 90e76c7), and its ECO stage's round, with a whole route from the guides, made the top's hand-off set (run top-eco-6, variant `eco`, flow of commit 60a3f01). Then `make signoff SIGNOFF_CORES=8` on that build folder, where every stage was up to date, wrote the partition's views again and ran the whole sign-off of both levels: the partition's gave the figures of run partition-eco-9 again (SIGNOFF OPEN, 24 groups passing; `runs/excerpts/signoff_rtu_partition_top_eco_6.txt`), and the top's ended SIGNOFF FAIL on its gate-level runs and its record, open on ir, slack, clocks, electrical and levels, with 23 groups passing (`runs/excerpts/signoff_jodhpur_rtu_top_eco_6.txt`). The target stopped there, so the scan shift and the own checks were run by hand with its arguments (`runs/excerpts/checks_top_eco_6.txt`); the target now runs them whatever the sign-off gives. The top's figures in `runs/signoff.csv` were renewed from this build with `--record`. The gate-level runs failed on a check of the bench that a random start of the reset registers can arm too early; with that check corrected in the ray control's RTL (a change of the bench's checks only), the top's gate-level runs of the same netlist pass, 24 of 24. The IR studies of runs partition-ir-1 and top-ir-1 are the project's own analyses, not sign-off's. Nothing is signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS (0.63 V, 100 C) | 1.111 ns | partition: setup WNS -10.4 ps after placement; -48.0 ps at global route before its repair and -19.0 ps after it (functional mode, one clock gate enable class); -7.4 ps routed and extracted (5 endpoints, register file write data), -3.0 ps after the ECO stage (2 endpoints, the same class), met at every corner after its second round (+4.5 ps at SS); rebuilt on this machine, -24.6 ps at SS after the second round (35 register file write mask endpoints, TNS -535.9 ps), whose whole route cost 30 ps against the repair's estimates | partition-place-2, partition-route-3, partition-eco-7, partition-eco-8 (sign-off), partition-eco-9 (sign-off) |
-| | | top: rebuilt from synthesis on the partition's hand-off views, met at every corner routed before the ECO stage (+3.8 ps at SS; top-route-9, sign-off); met at every corner after the second ECO round (run top-eco-3, sign-off), and met at every corner routed before any ECO round when rebuilt with the new tree and grid (run top-route-8, sign-off); -2.2 ps after the first (top-eco-2, one miss unit waiting clock gate enable) and -4.0 ps routed before it (run top-route-7, 14 router violations left); +86.1 ps after placement, +4.5 ps at global route after its repair; before the bank row was spread, -30.3 ps at SS on run top-route-5 (tag RAM write data) | top-route-9 (sign-off), top-route-8 (sign-off), top-eco-3 (sign-off), top-eco-2, top-route-7, top-route-5 |
+| | | top: after the ECO stage's round, the hand-off set, met at every corner (+11.5 ps at SS; top-eco-6, sign-off); rebuilt from synthesis on the partition's hand-off views, met at every corner routed before the ECO stage (+3.8 ps at SS; top-route-9, sign-off); met at every corner after the second ECO round (run top-eco-3, sign-off), and met at every corner routed before any ECO round when rebuilt with the new tree and grid (run top-route-8, sign-off); -2.2 ps after the first (top-eco-2, one miss unit waiting clock gate enable) and -4.0 ps routed before it (run top-route-7, 14 router violations left); +86.1 ps after placement, +4.5 ps at global route after its repair; before the bank row was spread, -30.3 ps at SS on run top-route-5 (tag RAM write data) | top-eco-6 (sign-off), top-route-9 (sign-off), top-route-8 (sign-off), top-eco-3 (sign-off), top-eco-2, top-route-7, top-route-5 |
 | placed slack at this stage | within 5% of the period (-56 ps) | met at both levels | partition-place-2, top-place-5 |
-| hold | not negative at any corner | partition 0.0 ps after the tree with 6,585 hold buffers and +1.8 ps at FF at global route with 2,710 more; routed -5.3 ps at FF (38 endpoints) and -1.5 ps at TT (1); after the ECO stage -10.1 ps at SS, -10.7 ps at TT and -8.9 ps at FF (115 to 182 scan inputs between clock gate branches, partition-eco-7); after its second round met at SS and TT, -3.1 ps at FF on 3 scan inputs in node setup (partition-eco-8, sign-off), and met at every corner when rebuilt, the round without the clock gate balance (partition-eco-9, sign-off); top rebuilt on the partition's hand-off views and routed before the ECO stage met at SS, -3.3 ps at TT and -14.2 ps at FF (41 endpoints, paths from the partitions' outputs; top-route-9, sign-off, with 9,965 hold cells at the tree, and 3,221 and 3,981 for the partitions' outputs at global route); top after the second ECO round met at SS and TT, -1.6 ps at FF on 1 endpoint (an `east_data` scan input; top-eco-3, sign-off); rebuilt and routed before any ECO round -11.7 ps at SS, -19.5 ps at TT, -25.8 ps at FF (230 endpoints, paths from the partitions' outputs; top-route-8, sign-off, with 10,540 hold cells at the tree and 4,046 at global route); after the first round -17.6 ps at SS, -44.8 ps at TT, -59.4 ps at FF (23 `east_data` registers behind the clock leaf buffers that the round moved, top-eco-2); routed before it -8.4 ps at SS, -9.2 ps at TT, -18.5 ps at FF (183; top-route-7), after 8,968 hold cells at the tree and 3,594 at global route, the kit's hold delay cells taken by shortfall (run top-route-5 needed 19,891 buffers and ended at -17.7 ps at FF) | partition-eco-9 (sign-off), partition-eco-8 (sign-off), partition-eco-7 (sign-off), top-route-9 (sign-off), top-eco-3 (sign-off), top-route-8 (sign-off), top-eco-2, top-route-7, top-cts-5, top-route-5 |
-| clock insertion and skew | the top balances each partition's pin against its view | routed and extracted at SS: partition registers 308.8 / 338.7 / 373.8 ps (min / mean / max), skew 64.9 ps, register files 194.5 to 358.2 ps after the ECO stage's clock gate balance (partition-eco-7; skew 103.0 ps in partition-route-3); top `core_clk` registers 572.4 / 653.0 / 771.9 ps, skew 199.5 ps, partition clock pins 205.5 to 243.2 ps, memories 485.0 to 625.5 ps, `fabric_clk` 221.0 to 259.9 ps (top-eco-3), all from `make clock-report` on the final databases; sign-off: partition port registers within 55.6 ps of the mean at every corner after the ECO stage (61.4 ps before); top 277 of 698 up to 96.9 ps at SS, and clock slew 116.4 ps against 60 at TT on 12 `east_data` clock pins (155.9 ps on 58 before the ECO stage moved their leaf buffers). Rebuilt with buffers every 30 um on the tree's wires and at its branch points and the clock gate balance by clock (top-route-8, routed, before any ECO round): top `core_clk` registers 737.1 / 780.6 / 852.0 ps, skew 115.0 ps, partition clock pins 310.0 to 355.1 ps, memories 576.3 to 754.3 ps, `fabric_clk` 233.5 to 260.9 ps; sign-off's port register skew passes at every corner; clock slew 220.6 ps at TT on 77 `east_data` clock pins, whose gated branch ends in leaf nets up to 113 um wide. Rebuilt on the partition's hand-off views with the leaf cut (top-route-9, routed, before the ECO stage): top `core_clk` registers 712.7 / 770.1 / 847.9 ps, skew 135.1 ps, partition clock pins 309.9 to 341.1 ps, memories 567.2 to 726.8 ps, `fabric_clk` 224.0 to 264.3 ps; partition registers 317.7 / 344.8 / 393.7 ps, skew 76.0 ps (partition-eco-9); sign-off's clock slew passes (36.7 ps at TT), and its port register skew fails: 70.7 ps against 55.6 at SS on 19 of 698 port registers, behind a parent net that the cut's copies load | partition-eco-7, top-eco-3, top-route-8, top-route-9 (`make clock-report`, sign-off) |
+| hold | not negative at any corner | partition 0.0 ps after the tree with 6,585 hold buffers and +1.8 ps at FF at global route with 2,710 more; routed -5.3 ps at FF (38 endpoints) and -1.5 ps at TT (1); after the ECO stage -10.1 ps at SS, -10.7 ps at TT and -8.9 ps at FF (115 to 182 scan inputs between clock gate branches, partition-eco-7); after its second round met at SS and TT, -3.1 ps at FF on 3 scan inputs in node setup (partition-eco-8, sign-off), and met at every corner when rebuilt, the round without the clock gate balance (partition-eco-9, sign-off); top after the ECO stage's round, the hand-off set: met at SS, -5.1 ps at TT (3 endpoints) and -14.3 ps at FF (4 endpoints; top-eco-6, sign-off), the worst endpoint one whose own setup slack (36.5 ps) is under the hold passes' reserve; top rebuilt on the partition's hand-off views and routed before the ECO stage met at SS, -3.3 ps at TT and -14.2 ps at FF (41 endpoints, paths from the partitions' outputs; top-route-9, sign-off, with 9,965 hold cells at the tree, and 3,221 and 3,981 for the partitions' outputs at global route); top after the second ECO round met at SS and TT, -1.6 ps at FF on 1 endpoint (an `east_data` scan input; top-eco-3, sign-off); rebuilt and routed before any ECO round -11.7 ps at SS, -19.5 ps at TT, -25.8 ps at FF (230 endpoints, paths from the partitions' outputs; top-route-8, sign-off, with 10,540 hold cells at the tree and 4,046 at global route); after the first round -17.6 ps at SS, -44.8 ps at TT, -59.4 ps at FF (23 `east_data` registers behind the clock leaf buffers that the round moved, top-eco-2); routed before it -8.4 ps at SS, -9.2 ps at TT, -18.5 ps at FF (183; top-route-7), after 8,968 hold cells at the tree and 3,594 at global route, the kit's hold delay cells taken by shortfall (run top-route-5 needed 19,891 buffers and ended at -17.7 ps at FF) | partition-eco-9 (sign-off), partition-eco-8 (sign-off), partition-eco-7 (sign-off), top-eco-6 (sign-off), top-route-9 (sign-off), top-eco-3 (sign-off), top-route-8 (sign-off), top-eco-2, top-route-7, top-cts-5, top-route-5 |
+| clock insertion and skew | the top balances each partition's pin against its view | routed and extracted at SS: partition registers 308.8 / 338.7 / 373.8 ps (min / mean / max), skew 64.9 ps, register files 194.5 to 358.2 ps after the ECO stage's clock gate balance (partition-eco-7; skew 103.0 ps in partition-route-3); top `core_clk` registers 572.4 / 653.0 / 771.9 ps, skew 199.5 ps, partition clock pins 205.5 to 243.2 ps, memories 485.0 to 625.5 ps, `fabric_clk` 221.0 to 259.9 ps (top-eco-3), all from `make clock-report` on the final databases; sign-off: partition port registers within 55.6 ps of the mean at every corner after the ECO stage (61.4 ps before); top 277 of 698 up to 96.9 ps at SS, and clock slew 116.4 ps against 60 at TT on 12 `east_data` clock pins (155.9 ps on 58 before the ECO stage moved their leaf buffers). Rebuilt with buffers every 30 um on the tree's wires and at its branch points and the clock gate balance by clock (top-route-8, routed, before any ECO round): top `core_clk` registers 737.1 / 780.6 / 852.0 ps, skew 115.0 ps, partition clock pins 310.0 to 355.1 ps, memories 576.3 to 754.3 ps, `fabric_clk` 233.5 to 260.9 ps; sign-off's port register skew passes at every corner; clock slew 220.6 ps at TT on 77 `east_data` clock pins, whose gated branch ends in leaf nets up to 113 um wide. Rebuilt on the partition's hand-off views with the leaf cut (top-route-9, routed, before the ECO stage): top `core_clk` registers 712.7 / 770.1 / 847.9 ps, skew 135.1 ps, partition clock pins 309.9 to 341.1 ps, memories 567.2 to 726.8 ps, `fabric_clk` 224.0 to 264.3 ps; partition registers 317.7 / 344.8 / 393.7 ps, skew 76.0 ps (partition-eco-9); sign-off's clock slew passes (36.7 ps at TT), and its port register skew fails: 70.7 ps against 55.6 at SS on 19 of 698 port registers, behind a parent net that the cut's copies load. After the ECO stage's round (top-eco-6): top `core_clk` registers 712.4 / 771.0 / 842.4 ps, skew 129.9 ps, partition clock pins 310.1 to 342.5 ps, memories 568.1 to 728.4 ps, `fabric_clk` 223.9 to 265.6 ps; port register skew 63.9 ps at SS (14 of 698); cutting the parent nets too took it to 49.1 ps at global route (top-cts-7, not yet built) | partition-eco-7, top-eco-3, top-route-8, top-route-9, top-eco-6 (`make clock-report`, sign-off), top-cts-7 |
 | throughput, workload run | at least 3.96 nodes per cycle | 3.976 | bench (test=workload) |
 | virus run node rate | at least 3.96 nodes per cycle | 3.995 | bench (test=virus) |
 | per-ray loop | at most 12 cycles | 11 cycles, checked by an assertion in every run; 18 cycles a node for a lone ray including the cache | bench (test=directed) |
@@ -26,7 +26,7 @@ Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) wi
 | mutants | 26 of 30, 14 of 20 in control | top's draw 29 of 30 (96.7%), 19 of 20 in control (95%); the partition's draw 26 of 30 (86.7%, one more proved equivalent by the command), 16 of 20 in control (80%); five partition survivors answered by `make mutant-proofs` (one proved, four proved under stated conditions) | `signoff run --only mutants` |
 | partition cells | about 26,000 (limit 78,000 logic cells at synthesis) | 93,270 placed, 85,209 without buffers, ties and taps, 12,895 scan flops | partition-place-2 |
 | top's own cells | about 15,000 (limit 45,000) | 40,048 placed, 31,665 without buffers, ties and taps, 9,855 scan flops | top-place-8 |
-| SLVT share | at most 35% of cells | routed: partition 16.4% (partition-eco-9), top 6.6% (top-route-9, before the ECO stage; taps, ties, fill and decap not counted); on the machine before this one 16.6% and 6.9% after the ECO stages; placed: 19.5% and 9.4% | `make check-vt-share` on partition-eco-9 and top-route-9; partition-eco-7 and top-eco-3; partition-place-2 and top-place-8 |
+| SLVT share | at most 35% of cells | routed: partition 16.4% (partition-eco-9), top 6.3% after the ECO stage (top-eco-6) and 6.6% before it (top-route-9; taps, ties, fill and decap not counted); on the machine before this one 16.6% and 6.9% after the ECO stages; placed: 19.5% and 9.4% | `make check-vt-share` on partition-eco-9, top-eco-6 and top-route-9; partition-eco-7 and top-eco-3; partition-place-2 and top-place-8 |
 | partition outline | about 1.4:1 at 56% | 192.9 x 139.1 um die, core 1.400:1, 56.1% | partition-place-2 |
 | partition pins | all on the north edge | all 734 signal pins on the north edge | partition-place-2 |
 | top outline and channels | channels at most 12 um, strip about 70 um | 398.1 x 376.4 um, channels 10.0 um, strip 96.1 um (raised for routing, see the specification) | top-place-5, `make check-top-floorplan` |
@@ -35,10 +35,10 @@ Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) wi
 | scan | four chains per partition, four at the top (three core, one fabric) | partition 4 chains of 3,223 to 3,224 flops, shifted at netlist level; top 3 x 2,574 on core_clk and 2,132 on fabric_clk | partition-place-2 (`make scan-shift`), top-place-8 |
 | protocol models | no error | fill protocol, lookup pipeline and reset handshake models pass, each planted fault caught | `make model` |
 | four-state run | no control output unknown after reset | 0 unknowns in 1,252 core and 1,112 fabric samples, as written and in mux form | `make xcheck` |
-| static IR drop at 1.25 times virus power | 3% shared: 0.4% partition, 2.0% top at the virus run's own power | partition 1.17% on VDD and 1.06% on VSS at the virus run's power, at the ray store register files (partition-eco-9, the same figures since partition-eco-7); top 2.54% on VDD and 2.96% on VSS at the partitions' supply pins, each copy counted at its own run's 93.62 mW (top-route-9); sum at 1.25 times 4.63% on VDD and 5.02% on VSS against 3% (`make ir-sum` on top-route-9 and partition-eco-9). The command adds the locked SRAM power to the power that the kit's Liberty gives each memory, where the requirements give the SRAM power for IR as those figures alone; with the requirement's figures the project's own analyses read 0.58% in the partition (a BUFx24 clock buffer; 0.12% at the register files) and 1.32% on VDD and 1.56% on VSS at the top. Earlier top figures: 2.27% and 2.46% with the partitions counted at 0 W (top-route-8), 3.73% and 4.04% with the old M8/M9 straps (top-eco-3) | partition-eco-9 (sign-off), top-route-9 (sign-off), partition-ir-1, top-ir-1, top-route-8 (sign-off), top-eco-3 (sign-off) |
-| routing, DRC, LVS | sign-off | partition: 0 router violations after six passes (1 h 18 min on ten threads), antenna 0, and again 0 after the ECO stage's whole route from the guides (seven passes, 73.8 min on ten threads, partition-eco-7), sign-off routing and LVS PASS, sign-off DRC PASS; after the second round's whole route 0 router violations (eight passes, 85.2 min), sign-off LVS and DRC PASS, and sign-off routing FAIL on one M4 corner spacing at the north edge, a rule the router does not check (partition-eco-8); rebuilt, 0 router violations after eight passes (78.1 min) and sign-off routing, LVS and DRC PASS (partition-eco-9); top: 0 router violations and 0 antenna after the ECO stage's whole route from the guides (nine passes, 83 min on eight threads, top-eco-2) and again after the second round's incremental route (five passes, 43 min, top-eco-3), where the first route had stopped by an iteration limit with 14 violations in the crossbar gap (top-route-7; 4,623 on the old bank row, top-route-5); sign-off's routing and LVS items pass on it; sign-off DRC PASS on the 304 of the die's 1,520 windows that its deck samples, with the markers of the rules that stock blocks break too left unjudged, as the command does; rebuilt with the new tree and grid, the top's first route ends at 0 violations after eight passes (83.6 min on eight threads), and sign-off routing, LVS and DRC PASS on it (top-route-8); rebuilt on the partition's hand-off views, 0 violations after nine passes (87.0 min on eight threads) and sign-off routing PASS (top-route-9; DRC and LVS not run) | partition-eco-9, partition-eco-8, partition-eco-7, top-eco-3, top-eco-2, top-route-7, top-route-8, top-route-9 |
-| netlist against RTL | equivalent | partition: equivalence, RTL and gate-level checks pass on the routed netlist after the ECO stage (scan held off), and the bench passes on it from random starts, after both rounds | partition-eco-7, partition-eco-8 (sign-off) |
-| flat timing | sign-off | both levels' routed netlists and SPEFs after their ECO stages, four partition copies, 500,162 instances, port budgets counted from the top's own 7,749 `core_clk` registers as at sign-off, where the partitions are blocks: setup -6.3 ps at SS (TNS -56.6 ps, inside partition 1: register file write data, as the partition's own sign-off finds), +278.1 ps at FF, +217.2 ps at TT; hold -10.1 ps at SS, -8.9 ps at FF and -10.7 ps at TT, all on the partition's scan inputs between clock gate branches, as its own sign-off finds. Before the ECO stages the paths from the partitions' outputs read 14.6 ps worse here than sign-off read them on the partition's view (-33.1 against -18.5 ps at FF, top-route-7 with partition-route-3); with their 20 ps target they are no longer among the worst. Counted over all 59,365 registers, the partitions' included, the mean of `core_clk` read 547.5 ps against 642.8 ps at SS (`make flat-timing FLAT_PARASITICS=spef`). The top of run top-route-8, routed before any ECO round, with the partition's hand-off set (508,333 instances): setup -28.2 ps at SS inside partition 1 (the ray store write mask, as the partition's sign-off finds), met at FF and TT; hold -44.4 ps at SS, -41.4 ps at FF and -42.0 ps at TT on paths from the partitions' outputs. The top rebuilt on the hand-off views (top-route-9, before its ECO stage; 510,942 instances): setup the same, hold -14.0 ps at SS, -28.2 ps at FF and -23.4 ps at TT, worst from `u_partition_2/u_control/node_req_valid` | top-eco-3 with partition-eco-7, top-route-8 and top-route-9 with partition-eco-9 |
+| static IR drop at 1.25 times virus power | 3% shared: 0.4% partition, 2.0% top at the virus run's own power | partition 1.17% on VDD and 1.06% on VSS at the virus run's power, at the ray store register files (partition-eco-9, the same figures since partition-eco-7); top 2.54% on VDD and 2.96% on VSS at the partitions' supply pins, each copy counted at its own run's 93.62 mW, before and after the ECO stage (top-route-9, top-eco-6); sum at 1.25 times 4.63% on VDD and 5.02% on VSS against 3% (`make ir-sum` on top-eco-6 and partition-eco-9). The command adds the locked SRAM power to the power that the kit's Liberty gives each memory, where the requirements give the SRAM power for IR as those figures alone; with the requirement's figures the project's own analyses read 0.58% in the partition (a BUFx24 clock buffer; 0.12% at the register files) and 1.32% on VDD and 1.56% on VSS at the top. Earlier top figures: 2.27% and 2.46% with the partitions counted at 0 W (top-route-8), 3.73% and 4.04% with the old M8/M9 straps (top-eco-3) | partition-eco-9 (sign-off), top-eco-6 (sign-off), top-route-9 (sign-off), partition-ir-1, top-ir-1, top-route-8 (sign-off), top-eco-3 (sign-off) |
+| routing, DRC, LVS | sign-off | partition: 0 router violations after six passes (1 h 18 min on ten threads), antenna 0, and again 0 after the ECO stage's whole route from the guides (seven passes, 73.8 min on ten threads, partition-eco-7), sign-off routing and LVS PASS, sign-off DRC PASS; after the second round's whole route 0 router violations (eight passes, 85.2 min), sign-off LVS and DRC PASS, and sign-off routing FAIL on one M4 corner spacing at the north edge, a rule the router does not check (partition-eco-8); rebuilt, 0 router violations after eight passes (78.1 min) and sign-off routing, LVS and DRC PASS (partition-eco-9); top: 0 router violations and 0 antenna after the ECO stage's whole route from the guides (nine passes, 83 min on eight threads, top-eco-2) and again after the second round's incremental route (five passes, 43 min, top-eco-3), where the first route had stopped by an iteration limit with 14 violations in the crossbar gap (top-route-7; 4,623 on the old bank row, top-route-5); sign-off's routing and LVS items pass on it; sign-off DRC PASS on the 304 of the die's 1,520 windows that its deck samples, with the markers of the rules that stock blocks break too left unjudged, as the command does; rebuilt with the new tree and grid, the top's first route ends at 0 violations after eight passes (83.6 min on eight threads), and sign-off routing, LVS and DRC PASS on it (top-route-8); rebuilt on the partition's hand-off views, 0 violations after nine passes (87.0 min on eight threads) and sign-off routing PASS (top-route-9; DRC and LVS not run); its ECO stage's round routed every net again from the guides to 0 violations (twelve passes, 107.2 min on eight threads), and sign-off routing, LVS and DRC PASS on it (top-eco-6, the hand-off set) | partition-eco-9, partition-eco-8, partition-eco-7, top-eco-3, top-eco-2, top-route-7, top-route-8, top-route-9, top-eco-6 |
+| netlist against RTL | equivalent | partition: equivalence, RTL and gate-level checks pass on the routed netlist after the ECO stage (scan held off), and the bench passes on it from random starts, after both rounds, and again on the rebuilt hand-off set; top: equivalence and RTL checks pass on the hand-off set, and its gate-level runs failed in every test from the third random start on a bench check in partition 2's ray control, armed by a single low reset edge that the random start of the reset registers gives while the top's logic is still unreset (12 of 24); with the check armed by two edges in a row, the same netlist passes 24 of 24 (`signoff run --only gatesim`) | partition-eco-7, partition-eco-8, partition-eco-9, top-eco-6 (sign-off) |
+| flat timing | sign-off | both levels' routed netlists and SPEFs after their ECO stages, four partition copies, 500,162 instances, port budgets counted from the top's own 7,749 `core_clk` registers as at sign-off, where the partitions are blocks: setup -6.3 ps at SS (TNS -56.6 ps, inside partition 1: register file write data, as the partition's own sign-off finds), +278.1 ps at FF, +217.2 ps at TT; hold -10.1 ps at SS, -8.9 ps at FF and -10.7 ps at TT, all on the partition's scan inputs between clock gate branches, as its own sign-off finds. Before the ECO stages the paths from the partitions' outputs read 14.6 ps worse here than sign-off read them on the partition's view (-33.1 against -18.5 ps at FF, top-route-7 with partition-route-3); with their 20 ps target they are no longer among the worst. Counted over all 59,365 registers, the partitions' included, the mean of `core_clk` read 547.5 ps against 642.8 ps at SS (`make flat-timing FLAT_PARASITICS=spef`). The top of run top-route-8, routed before any ECO round, with the partition's hand-off set (508,333 instances): setup -28.2 ps at SS inside partition 1 (the ray store write mask, as the partition's sign-off finds), met at FF and TT; hold -44.4 ps at SS, -41.4 ps at FF and -42.0 ps at TT on paths from the partitions' outputs. The top rebuilt on the hand-off views (top-route-9, before its ECO stage; 510,942 instances): setup the same, hold -14.0 ps at SS, -28.2 ps at FF and -23.4 ps at TT, worst from `u_partition_2/u_control/node_req_valid`. After its ECO stage's round, the hand-off set (top-eco-6; 513,406 instances): setup -28.2 ps at SS inside partition 1, +292.3 ps at FF, +205.3 ps at TT; hold -14.1 ps at SS, -28.3 ps at FF and -23.6 ps at TT, on the same path, which sign-off reads at -14.3 ps at FF on the partition's view | top-eco-3 with partition-eco-7, top-route-8, top-route-9 and top-eco-6 with partition-eco-9 |
 
 ## Status
 
