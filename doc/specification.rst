@@ -1217,3 +1217,11 @@ first full pass of both levels through routing and sign-off calls for no
 further change: its misses are timing and layout misses, closed in the flow and
 by ECO. From the freeze on, every change to ``rtl/`` states in its commit the
 report, review finding or failing test that requires it.
+
+One change has followed. The gate-level runs of the top's hand-off netlist
+failed from one random start on a check in the ray control that no leaf credit
+returns while every credit is home: that random start gave the partition's reset
+register one low edge while the top's logic register stayed high, so the check
+was armed with the top unreset. The check is now armed once the reset has been
+low on two edges in a row. The change touches only the bench's checks, which
+synthesis does not keep.

@@ -876,11 +876,15 @@ module rtu_ray_control
     end
   end
 
-  // checks start once a reset has been seen, because the state before it is random
+  // Checks start once a reset has been seen on two edges in a row, because the state before it is random.
+  // A single low edge can come from the random start of the reset flops, with the top's logic still
+  // unreset, and the top's credit registers then read as credits returned.
+  logic reset_seen = 1'b0;
   logic checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_seen <= !rst_n;
+    if (!rst_n && reset_seen) begin
       checks_on <= 1'b1;
     end
   end
