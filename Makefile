@@ -101,14 +101,18 @@ signoff-partition: partition-views
 signoff-top: top-eco
 	signoff run signoff/jodhpur_rtu.toml --out $(SIGNOFF_OUT)/jodhpur_rtu -j $(SIGNOFF_CORES)
 
+# A failed sign-off of the top stopped the target before the scan shift and the own checks (run top-eco-6),
+# so each step runs whatever the one before gave, and the target fails at the end if any step failed.
 signoff: signoff-partition
-	$(MAKE) signoff-top
-	$(MAKE) scan-shift SCAN_DATABASE=$(PARTITION_FINAL)/6_final.odb
+	status=0; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) scan-shift SCAN_DATABASE=$(PARTITION_FINAL)/6_final.odb || status=1; \
 	$(MAKE) -k checks CHECKS_TOP_RESULTS=$(TOP_ECO_RESULTS) FLOORPLAN_TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb \
 	  FLOORPLAN_PARTITION_ODB=$(PARTITION_FINAL)/6_final.odb \
 	  VT_PARTITION_ODB=$(PARTITION_FINAL)/6_final.odb VT_TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb FLAT_PARASITICS=spef \
 	  CLOCK_PARTITION_ODB=$(PARTITION_FINAL)/6_final.odb CLOCK_PARTITION_SPEF=$(PARTITION_FINAL)/6_final.spef \
-	  CLOCK_TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb CLOCK_TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef
+	  CLOCK_TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb CLOCK_TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef || status=1; \
+	exit $$status
 
 # protocol models
 model:

@@ -37,10 +37,12 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_SOURCE) $(ECO_SPEF) $(ECO_PATCH) $(ECO_SDC) $(
 # gate balance was timed without wires on its new nets, and the routed branch behind u_control/g_buffer[3]
 # came out about 26 ps later than the repair assumed: hold -10.1 ps at SS on scan inputs, setup -3.0 ps and
 # 28 scan enable pins over the slew limit (run partition-eco-7). Its hold margin covers the few ps by which a
-# whole route moves slack; its setup margin the same.
+# whole route moves slack. The whole route took about 30 ps of setup from the register file write mask
+# paths, which the repair had met at +5.3 ps on estimates of the changed nets (run partition-eco-9), so the
+# setup margin is 30 ps.
 ECO2_RESULTS = $(BUILD)/results/asap7/rtu_partition/eco2
 ECO2_HOLD_MARGIN ?= 8
-ECO2_SETUP_MARGIN ?= 5
+ECO2_SETUP_MARGIN ?= 30
 # drivers of pins over 290 ps are sized up (flow/common/slew_fix.tcl): 30 ps below the cells' 320 ps limit,
 # for the route that follows; where the strongest cell is not enough, the loads over it get a buffer of their own
 ECO2_SLEW_THRESHOLD ?= 290

@@ -67,7 +67,7 @@ The gate-level runs of the final netlist fail in every test with the third rando
 
 The partition's design, bench, coverage and mutant groups pass on the changed RTL, with the same mutant survivors.
 
-The FF hold miss is the path of run top-route-9: the D pin of ``store_count[2][2]`` has 36.5 ps of setup slack, under the passes' 60 ps reserve, while the input where ``node_req_valid`` joins its cone has 887.5 ps. The block hold pass now takes such an endpoint's cell at the pin on its worst hold path with the most setup slack; tried on run top-route-9's database, all 4,128 pins that the partitions' outputs reach reached 20 ps, with 21 of the 79 cells ahead of their endpoints and setup unchanged (a scratch session, not routed). The three slew drivers left over were a scan flop, an OA21x2 and an AO21x1 at their largest sizes; the slew fix now splits the far loads of any data net, not only of buffers and inverters. The port register skew is the leaf cut's load on its parent nets (run top-cts-7). The record group compares with the figures recorded from run top-route-8, whose power counted the partitions at 0 W; this build's figures were recorded with ``signoff run --only size,placement,power --record`` and ``--only slack --record``.
+The FF hold miss is the path of run top-route-9: the D pin of ``store_count[2][2]`` has 36.5 ps of setup slack, under the passes' 60 ps reserve, while the input where ``node_req_valid`` joins its cone has 887.5 ps. The block hold pass now takes such an endpoint's cell at the pin on its worst hold path with the most setup slack; tried on run top-route-9's database, all 4,128 pins that the partitions' outputs reach reached 20 ps, with 21 of the 79 cells ahead of their endpoints and setup unchanged (a scratch session, not routed). The three slew drivers left over were a scan flop, an OA21x2 and an AO21x1 at their largest sizes; the slew fix now splits the far loads of any data net, not only of buffers and inverters (not yet run). The port register skew is the leaf cut's load on its parent nets (run top-cts-7). The record group compares with the figures recorded from run top-route-8, whose power counted the partitions at 0 W; this build's figures were recorded with ``signoff run --only size,placement,power --record`` and ``--only slack --record``.
 
 Own checks
 ----------

@@ -81,15 +81,54 @@ proc block_hold_insert {pin cell name} {
   $buffer setPlacementStatus PLACED
 }
 
-# rounds of one cell a pin, each pin short of the target whose setup slack can pay for it
+# the input pin on the worst hold path to an endpoint with the most setup slack
+# u_node_cache.store_count[2][2] kept -14.2 ps at FF through both passes, with 36.5 ps of setup slack at its
+# D pin, while the gate input where the partition's node_req_valid joins its cone had 887.5 ps (run
+# top-route-9). A pin whose own setup slack cannot pay for a cell gets it there.
+proc block_hold_upstream {pin target} {
+  set best ""
+  set best_setup ""
+  set path [find_timing_paths -to $pin -path_delay min]
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    set inst [sta::sta_to_db_inst [$point_pin instance]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [get_property $point_pin direction] ne "input"} {
+      continue
+    }
+    set hold [get_property $point_pin slack_min]
+    set setup [get_property $point_pin slack_max]
+    if {$hold ne "" && $setup ne "" && $hold < $target && ($best eq "" || $setup > $best_setup)} {
+      set best $point_pin
+      set best_setup $setup
+    }
+  }
+  return [list $best $best_setup]
+}
+
+# rounds of one cell a pin, each pin short of the target whose setup slack, or that of a pin before it on
+# the path, can pay for it
 proc block_hold_rounds {label pins rounds buffer setup_reserve target} {
   set added 0
+  set moved 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set short {}
+    set chosen {}
     foreach pin $pins {
       set hold [get_property $pin slack_min]
       set setup [get_property $pin slack_max]
-      if {$hold ne "" && $hold < $target && $setup > $setup_reserve} {
+      if {$hold eq "" || $hold >= $target} {
+        continue
+      }
+      if {$setup <= $setup_reserve} {
+        lassign [block_hold_upstream $pin $target] pin setup
+        if {$pin eq "" || $setup <= $setup_reserve} {
+          continue
+        }
+        incr moved
+      }
+      set name [get_full_name $pin]
+      if {![dict exists $chosen $name]} {
+        dict set chosen $name 1
         lappend short [list $pin [hold_fix_cell $buffer [expr {$target - $hold}] $setup]]
       }
     }
@@ -110,5 +149,5 @@ proc block_hold_rounds {label pins rounds buffer setup_reserve target} {
       incr left
     }
   }
-  utl::report "block hold: $label, $added cells, $left of [llength $pins] pins left under $target ps"
+  utl::report "block hold: $label, $added cells ($moved ahead of their endpoints), $left of [llength $pins] pins left under $target ps"
 }

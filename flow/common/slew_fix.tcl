@@ -88,11 +88,10 @@ proc slew_fix_split {net threshold cell index} {
   return [list 1 $worst]
 }
 
-# only data nets of buffers and inverters are split; the clock tree keeps its own balance
-proc slew_fix_splittable {net master} {
-  if {![regexp {^(INV|BUF)x} $master]} {
-    return 0
-  }
+# only data nets are split; the clock tree keeps its own balance
+# Drivers at their largest size were left over when only buffers and inverters were split: a scan flop's
+# QN at 323.6 ps and an OA21x2 at 319.7 ps on the top (run top-eco-6).
+proc slew_fix_splittable {net} {
   set db_net [sta::sta_to_db_net $net]
   if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
     return 0
@@ -161,7 +160,7 @@ proc slew_fix {threshold} {
       incr resized
       utl::report [format "slew fix: %s %s to %s, %.1f to %.1f" $name $original $best $before $best_worst]
     }
-    if {$best_worst > $threshold && [info exists ::env(ECO_SLEW_SPLIT_CELL)] && [slew_fix_splittable $net $best]} {
+    if {$best_worst > $threshold && [info exists ::env(ECO_SLEW_SPLIT_CELL)] && [slew_fix_splittable $net]} {
       lassign [slew_fix_split $net $threshold $::env(ECO_SLEW_SPLIT_CELL) $split] inserted best_worst
       incr split $inserted
     }

@@ -12,9 +12,11 @@ estimate_parasitics -placement
 
 # Leaf nets of gated branches spanned up to 113 um, and 77 register clock pins read up to 220.6 ps of slew at
 # TT against 60 (run top-route-8). Leaves wider than 30 um are cut, and leaf buffers that stand away from
-# their registers are moved to them (flow/common/clock_leaves.tcl).
+# their registers are moved to them (flow/common/clock_leaves.tcl). The copies stretched the nets that feed
+# them, and port registers read up to 70.7 ps from the mean at SS against 55.6 (run top-route-9), so those
+# nets are cut too, at 60 um: 49.1 ps at global route (run top-cts-7).
 source $::env(COMMON_FLOW)/clock_leaves.tcl
-split_wide_clock_leaves 30.0
+split_wide_clock_leaves 30.0 60.0
 global_connect
 estimate_parasitics -placement
 

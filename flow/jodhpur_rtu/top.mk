@@ -77,7 +77,9 @@ TOP_ECO_SPEF ?= $(TOP_WORK)/results/asap7/jodhpur_rtu/base/6_final.spef
 TOP_ECO_SDC = $(CURDIR)/constraints/jodhpur_rtu/func_scan_off.sdc $(CURDIR)/constraints/jodhpur_rtu/func.sdc
 # the second round of run top-eco-3 repaired to 5 ps on estimates and left one endpoint at -1.6 ps at FF
 TOP_ECO_HOLD_MARGIN ?= 8
-TOP_ECO_SLEW_THRESHOLD ?= 300
+# Two BUFx2 that drive ray_write_data bits to partitions 1 and 3, 96.5 um apart, read under 300 ps before the
+# whole route and 329.7 and 321.7 ps at SS after it (run top-eco-6).
+TOP_ECO_SLEW_THRESHOLD ?= 270
 TOP_ECO_REROUTE_ALL ?= 1
 # flat timing read the paths from the partitions' outputs about 15 ps worse than their timing views at FF
 # (flow/common/block_hold.tcl)
