@@ -42,9 +42,9 @@ Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) wi
 
 ## Status
 
-The RTL is frozen at commit 6811a50 (see the specification, section RTL freeze): from there on, a change to `rtl/` names in its commit the report, review finding or failing test that calls for it.
+The RTL is frozen at commit 6811a50 (see the specification, section RTL freeze): from there on, a change to `rtl/` names in its commit the report, review finding or failing test that calls for it. One change has followed, commit fb46d3e, which arms the ray control's bench checks on two low reset edges in a row, for the top's failing gate-level runs.
 
-Closed: the specification, interface and design review documents; the full RTL at its planned structure (LANES = 4); the reference model and the exact double-precision traversal; the testbench, every run passing at both levels, with full line coverage and both levels' mutation bars met; the three protocol models; constraints for both levels and both modes; both levels placed within the stage's slack target; the scan chains of both levels, each chain end through a port buffer; the four-state run; the project's own checks, each with its fault case; the hand-off view writer and `make signoff`; the partition rebuilt from its sources and routed with its repair at global route (0 router and antenna violations), the ECO stage on it with a whole route from the guides (0 router violations) and the tree step's clock gate balance, which closes the port register skew, its hand-off views, and one whole sign-off run on the result with its figures recorded, in which clocks, equivalence, the RTL and gate-level checks, the bench on the netlist, power, LVS, routing, placement, grid, structure, parasitics, corners, crossings, macros, constraints and coverage pass. The top routed, extracted and streamed to GDS on the partition's views, and its ECO stage routed clean with a whole route from the guides, with one whole sign-off run on each; flat timing and the two-level IR sum run on both routed levels. On this machine: the partition rebuilt through its second ECO round with hold met at every corner and sign-off routing, LVS and DRC passing (run partition-eco-9); the top rebuilt from synthesis on the partition's hand-off views to a clean first route with setup met at every corner and sign-off's clock slew passing (run top-route-9).
+Closed: the specification, interface and design review documents; the full RTL at its planned structure (LANES = 4); the reference model and the exact double-precision traversal; the testbench, every run passing at both levels, with full line coverage and both levels' mutation bars met; the three protocol models; constraints for both levels and both modes; both levels placed within the stage's slack target; the scan chains of both levels, each chain end through a port buffer; the four-state run; the project's own checks, each with its fault case; the hand-off view writer and `make signoff`; the partition rebuilt from its sources and routed with its repair at global route (0 router and antenna violations), the ECO stage on it with a whole route from the guides (0 router violations) and the tree step's clock gate balance, which closes the port register skew, its hand-off views, and one whole sign-off run on the result with its figures recorded, in which clocks, equivalence, the RTL and gate-level checks, the bench on the netlist, power, LVS, routing, placement, grid, structure, parasitics, corners, crossings, macros, constraints and coverage pass. The top routed, extracted and streamed to GDS on the partition's views, and its ECO stage routed clean with a whole route from the guides, with one whole sign-off run on each; flat timing and the two-level IR sum run on both routed levels. On this machine: the partition rebuilt through its second ECO round with hold met at every corner and sign-off routing, LVS and DRC passing (run partition-eco-9); the top rebuilt from synthesis on the partition's hand-off views to a clean first route with setup met at every corner and sign-off's clock slew passing (run top-route-9), and its ECO stage's round routed clean with a whole route, the hand-off set, with sign-off's routing, LVS and DRC passing on it; one `make signoff` on the kept build folder ran the whole sign-off of both levels on their hand-off sets (run top-eco-6).
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -52,16 +52,15 @@ Open, each listed in `signoff/pending` with its figure:
 - Partition slew: 38 scan enable pins up to 0.338 ns against 0.32 at SS, 48 up to 0.362 ns at FF (run partition-eco-9), on one net that a BUFx24, the kit's largest buffer, drives to 110 loads. The round's slew fix split another such net and sized two drivers; this one read under its 290 ps threshold before the whole route. The constraints set no fanout limit, so the placement repair builds no tree under the scan enable.
 - Partition IR drop: 1.17% on VDD against its 0.4% share, at the ray store register files, each of which the command counts at 5.6 mW (see the IR bullet below). The drop lies below the M6 pins, in the files' 0.12 um M5 straps and their two single V4 cuts at each M4 rail (run partition-ir-1). A grid with M5 and M6 at a 2.7 um pitch and the files' straps at 1.2 um had no overflow at the first global route, but the route of the nets repaired at global route stopped on congestion (GRT-0232) at a 10 ps hold target (run partition-route-4) and at 5 ps (run partition-route-5), so the grid is back as routed.
 - The partition is 3.3 times the planned 26,000 cells and over the locked 78,000-cell synthesis bar; the top's own logic is about twice its estimate.
-- The top rebuilt from synthesis on the partition's hand-off views (run top-route-9, routed before its ECO stage), with the tree step's leaf cut, the `scan_mode` repair at the tree step and the hold pass on the partitions' outputs at global route: setup met at every corner, the `scan_mode` slew (1.018 ns in run top-route-8) and the clock slew (220.6 ps) gone. Open on the listed groups of sign-off: hold -3.3 ps at TT and -14.2 ps at FF (41 endpoints, paths from the partitions' outputs); 50 pins up to 0.414 ns of slew at SS on inverters and buffers that drive partition pins; port register skew 70.7 ps against 55.6 at SS (19 of 698), because the leaf cut hangs its copies on the parent net, one of which now reaches 11 leaf buffers over 83 x 58 um behind a long-wire buffer of the tree builder; IR drop 2.54% on VDD and 2.96% on VSS at the partitions' supply pins. DRC, LVS and the function checks were not run on this build.
-- The top's ECO stage is now one round (run top-eco-5): the slew fix, hold to 8 ps by the own passes and 20 ps on the partitions' outputs. Its first try stopped on ODB-1200 in the resizer's hold repair, which took a half adder's own output for a load; the round now leaves hold to the own passes. The second try added 2,464 cells (stage timing +3.8 ps setup at SS, -14.2 ps hold at FF on 2 endpoints) and routed incrementally: the router stopped once on DRT-1231, and the restarted route ended with 974 violations (M1 and M2 spacing, M2 shorts) that sixty passes did not change. The round now routes every net again from its guides, as the first round of run top-eco-2 did; not yet run, so the top's hand-off set has no routed or sign-off figure.
+- The top's hand-off set, its ECO stage's round on the rebuilt top (run top-eco-6): setup met at every corner (+11.5 ps at SS); sign-off SIGNOFF FAIL, open on hold (-5.1 ps at TT on 3 endpoints, -14.3 ps at FF on 4, worst `u_partition_2/node_req_valid` to `u_node_cache.store_count[2][2]`, whose D pin's 36.5 ps of setup slack is under the hold passes' 60 ps reserve), slew (2 pins, 0.330 ns, BUFx2 cells into partition pins that read under the round's threshold before its whole route), port register skew (63.9 ps against 55.6 at SS, 14 of 698, the leaf cut's copies on a parent net), IR drop (2.54% / 2.96%) and levels, and failed on its gate-level runs (a bench check armed too early from one random start, answered by commit fb46d3e; 24 of 24 pass on the same netlist since) and on its record (renewed from this build). The flow now has a fix for each of hold, slew and port register skew, each judged at global route or on the routed database, none yet built (runs top-cts-7, top-eco-6).
 - The earlier top after its ECO stage (run top-eco-3, on the machine before this one, on the partition's views of that time) met setup and had hold -1.6 ps at FF on one endpoint, 17 slew pins up to 0.348 ns, clock slew 116.4 ps on 12 `east_data` pins and port register skew 96.9 ps at SS.
 - IR drop and the locked SRAM power: the command adds `power.macro_mw` to the power that the kit's Liberty gives each memory at the virus run (2.42 mW for each fakeram7, 4.84 mW for each register file), so that a tag RAM draws 3.05 mW and a ray store file 5.6 mW, where the requirements give the SRAM power for IR as 0.5 and 0.6 mW. The limit is the specification's and stays as it is. The project's own analyses with the requirement's figures (runs partition-ir-1, top-ir-1): the partition's worst point is then a BUFx24 clock buffer at 0.58% (over its 0.4%; the register files read 0.12%), and the top reads 1.32% on VDD and 1.56% on VSS, within its 2.0%; the two would add to about 2.4% and 2.7% at 1.25 times the virus power, an estimate, against 3%. A grid of three 0.216 um M5 strap pairs over each register file took the files from 8.17 to 1.77 mV with the command's power and left the global route as it was; it is not yet built (run partition-ir-1).
-- The two levels' IR drops as the command counts them add to 4.63% on VDD and 5.02% on VSS at 1.25 times the virus power, against 3% (`make ir-sum` on runs partition-eco-9 and top-route-9).
-- Flat timing across the hierarchy on the rebuilt top before its ECO stage and the partition's hand-off set (runs top-route-9, partition-eco-9): setup -28.2 ps at SS (TNS -2,155.6 ps) inside partition 1, the ray store write mask, as the partition's own sign-off finds, met at FF (+292.1 ps) and TT (+203.7 ps); hold -14.0 ps at SS, -28.2 ps at FF and -23.4 ps at TT, worst `u_partition_2/u_control/node_req_valid` to `u_node_cache.store_count[2][2]`, on paths from the partitions' outputs (all ten listed paths at FF, one at SS), against -44.4, -41.4 and -42.0 ps on run top-route-8 before its ECO stage. Port budgets count from the top's own registers, as sign-off's do.
+- The two levels' IR drops as the command counts them add to 4.63% on VDD and 5.02% on VSS at 1.25 times the virus power, against 3% (`make ir-sum` on runs partition-eco-9 and top-eco-6).
+- Flat timing across the hierarchy on the top's hand-off set and the partition's (runs top-eco-6, partition-eco-9): setup -28.2 ps at SS (TNS -2,155.0 ps) inside partition 1, the ray store write mask, as the partition's own sign-off finds, met at FF (+292.3 ps) and TT (+205.3 ps); hold -14.1 ps at SS, -28.3 ps at FF and -23.6 ps at TT, worst `u_partition_2/u_control/node_req_valid` to `u_node_cache.store_count[2][2]`, which sign-off reads at -14.3 ps at FF on the partition's timing view. Port budgets count from the top's own registers, as sign-off's do.
 - Surviving mutants: the partition's draw keeps 14, 18, 24 and 27 in all modules and 99, 101, 103 and 109 in control; `make mutant-proofs` proves 14 equivalent and 99, 101, 103 and 109 equivalent in the functional mode from zero registers with node words answering open requests (the specification, section Mutants answered by proof), and 27 only delays an update within the interface's bound. The top's draw keeps the stack pointer's reset value (`make equivalence`) and one clock gate reset term, survivor 95, the change of the partition's survivor 99 in partition 2: a core reset with every slot busy, after which a ray takes slot 24 (the `reset` run), gives the same port trace with and without it, because the registers behind that gate are written before they are read (the specification, section Mutants of the top's draw).
 - The bench reaches odd clock ratios only through `+period_ns` on the core clock; a reset of one domain inside the other's handshake at such ratios is covered by the reset handshake model, not by a bench run.
-- Rebuild: the machine was replaced with an empty build folder, and the earlier databases, views and reports are gone; their figures stand in the run records. Rebuilt so far: the partition through its second ECO round, views and sign-off (runs rebuild-1, partition-eco-9), and the top from synthesis on the partition's hand-off views to a routed GDS (run top-route-9). `make signoff` has not yet run end to end on this machine: it would take up the stage outputs under `build/`, since unchanged inputs carry their commit's time, run the top's ECO round, both sign-offs and the own checks.
-- Not yet in the flow: the partition grid of run partition-ir-1, and a leaf cut that bounds the parent nets that its copies load. The slew fix's split ran at full size once (run partition-eco-9, one net) and left another net over the limit after the route.
+- Rebuild: the machine was replaced with an empty build folder, and the earlier databases, views and reports are gone; their figures stand in the run records. Rebuilt: the partition through its second ECO round, views and sign-off (runs rebuild-1, partition-eco-9), the top from synthesis on the partition's hand-off views to a routed GDS (run top-route-9) and its ECO round (run top-eco-6). `make signoff` then ran on that build folder, whose stage outputs it took up since unchanged inputs carry their commit's time: it wrote the views, ran both sign-offs, and stopped on the top's failed sign-off before the scan shift and the own checks, which were run by hand. It has not run from an empty build folder on this machine (about ten hours of flow). The flow and RTL changes after commit 36358f1 make it rebuild both levels from synthesis.
+- In the flow but not yet built: the cut of the nets that feed cut leaves (run top-cts-7), the block hold pass's choice of an earlier pin on the path, the top ECO round's 270 ps slew threshold and its split of any data net, and the partition's second ECO round's 30 ps setup margin. Not yet in the flow: the partition grid of run partition-ir-1. The slew fix's split ran at full size once (run partition-eco-9, one net) and left another net over the limit after the route.
 - The hold pass of `flow/common/block_hold.tcl` repeats the selection loop of `flow/common/hold_fix.tcl`, which was left as it is so that the partition's stage inputs keep their content.
 - `make ci` took about 28 minutes on a clean clone of commit f0e4fe0 at four threads beside the top's ECO route, over the 20 minutes aimed at, because synthesis and placement of the partition take most of it.
 
