@@ -50,7 +50,7 @@ Open, each listed in `signoff/pending` with its figure:
 
 - Partition timing after the second round of the ECO stage, rebuilt on this machine (run partition-eco-9, the hand-off set): hold met at every corner; setup -24.6 ps at SS on 35 endpoints, the write mask pins of the ray store register files in the south-west corner behind long nets from ray control and a chain of four buffers, against the files' early clock. The round's repair met setup at +5.3 ps on estimates of the changed nets, and its whole route from the guides moved every net and took 30 ps, as the first round's did (run rebuild-1). On the machine before this one the same round (run partition-eco-8) met setup and left hold -3.1 ps at FF, from its clock gate balance, which the round now leaves out.
 - Partition slew: 38 scan enable pins up to 0.338 ns against 0.32 at SS, 48 up to 0.362 ns at FF (run partition-eco-9), on one net that a BUFx24, the kit's largest buffer, drives to 110 loads. The round's slew fix split another such net and sized two drivers; this one read under its 290 ps threshold before the whole route. The constraints set no fanout limit, so the placement repair builds no tree under the scan enable.
-- Partition IR drop: 1.17% on VDD against its 0.4% share, at the ray store register files, each of which the command counts at 5.6 mW (see the IR bullet below). The drop lies below the M6 pins, in the files' 0.12 um M5 straps and their two single V4 cuts at each M4 rail (run partition-ir-1). A grid with M5 and M6 at a 2.7 um pitch and the files' straps at 1.2 um had no overflow at the first global route, but the route of the nets repaired at global route stopped on congestion (GRT-0232) at a 10 ps hold target (run partition-route-4) and at 5 ps (run partition-route-5), so the grid is back as routed.
+- Partition IR drop: 1.17% on VDD against its 0.4% share, at the ray store register files, each of which the command counts at 5.6 mW (see the IR bullet below). The drop lies below the M6 pins, in the files' 0.12 um M5 straps and their two single V4 cuts at each M4 rail (run partition-ir-1). A grid with M5 and M6 at a 2.7 um pitch and the files' straps at 1.2 um had no overflow at the first global route, but the route of the nets repaired at global route stopped on congestion (GRT-0232) at a 10 ps hold target (run partition-route-4) and at 5 ps (run partition-route-5), so the grid is back as routed. The register file grid of run partition-ir-1 with core strap pairs in the files' clock pin channels and a fanout limit routed clean at first, but the route after the global route's repair stopped on congestion in the pin corner that two channel pairs cross, and centring the register file leaf buffers under strap pairs left 3.04 mV at other clock buffers (run partition-ir-2).
 - The partition is 3.3 times the planned 26,000 cells and over the locked 78,000-cell synthesis bar; the top's own logic is about twice its estimate.
 - The top's hand-off set, its ECO stage's round on the rebuilt top (run top-eco-6): setup met at every corner (+11.5 ps at SS); sign-off SIGNOFF FAIL, open on hold (-5.1 ps at TT on 3 endpoints, -14.3 ps at FF on 4, worst `u_partition_2/node_req_valid` to `u_node_cache.store_count[2][2]`, whose D pin's 36.5 ps of setup slack is under the hold passes' 60 ps reserve), slew (2 pins, 0.330 ns, BUFx2 cells into partition pins that read under the round's threshold before its whole route), port register skew (63.9 ps against 55.6 at SS, 14 of 698, the leaf cut's copies on a parent net), IR drop (2.54% / 2.96%) and levels, and failed on its gate-level runs (a bench check armed too early from one random start, answered by commit fb46d3e; 24 of 24 pass on the same netlist since) and on its record (renewed from this build). The flow now has a fix for each of hold, slew and port register skew, each judged at global route or on the routed database, none yet built (runs top-cts-7, top-eco-6).
 - The earlier top after its ECO stage (run top-eco-3, on the machine before this one, on the partition's views of that time) met setup and had hold -1.6 ps at FF on one endpoint, 17 slew pins up to 0.348 ns, clock slew 116.4 ps on 12 `east_data` pins and port register skew 96.9 ps at SS.
@@ -60,7 +60,7 @@ Open, each listed in `signoff/pending` with its figure:
 - Surviving mutants: the partition's draw keeps 14, 18, 24 and 27 in all modules and 99, 101, 103 and 109 in control; `make mutant-proofs` proves 14 equivalent and 99, 101, 103 and 109 equivalent in the functional mode from zero registers with node words answering open requests (the specification, section Mutants answered by proof), and 27 only delays an update within the interface's bound. The top's draw keeps the stack pointer's reset value (`make equivalence`) and one clock gate reset term, survivor 95, the change of the partition's survivor 99 in partition 2: a core reset with every slot busy, after which a ray takes slot 24 (the `reset` run), gives the same port trace with and without it, because the registers behind that gate are written before they are read (the specification, section Mutants of the top's draw).
 - The bench reaches odd clock ratios only through `+period_ns` on the core clock; a reset of one domain inside the other's handshake at such ratios is covered by the reset handshake model, not by a bench run.
 - Rebuild: the machine was replaced with an empty build folder, and the earlier databases, views and reports are gone; their figures stand in the run records. Rebuilt: the partition through its second ECO round, views and sign-off (runs rebuild-1, partition-eco-9), the top from synthesis on the partition's hand-off views to a routed GDS (run top-route-9) and its ECO round (run top-eco-6). `make signoff` then ran on that build folder, whose stage outputs it took up since unchanged inputs carry their commit's time: it wrote the views, ran both sign-offs, and stopped on the top's failed sign-off before the scan shift and the own checks, which were run by hand. It has not run from an empty build folder on this machine (about ten hours of flow). The flow and RTL changes after commit 36358f1 make it rebuild both levels from synthesis.
-- In the flow but not yet built: the cut of the nets that feed cut leaves (run top-cts-7), the block hold pass's choice of an earlier pin on the path, the top ECO round's 270 ps slew threshold and its split of any data net, and the partition's second ECO round's 30 ps setup margin. Not yet in the flow: the partition grid of run partition-ir-1. The slew fix's split ran at full size once (run partition-eco-9, one net) and left another net over the limit after the route.
+- In the flow but not yet built: the cut of the nets that feed cut leaves (run top-cts-7), the block hold pass's choice of an earlier pin on the path, the top ECO round's 270 ps slew threshold and its split of any data net, and the partition's second ECO round's 30 ps setup margin. Not yet in the flow: the partition's register file grid of run partition-ir-1 and the fanout limit of run partition-ir-2. The slew fix's split ran at full size once (run partition-eco-9, one net) and left another net over the limit after the route.
 - The hold pass of `flow/common/block_hold.tcl` repeats the selection loop of `flow/common/hold_fix.tcl`, which was left as it is so that the partition's stage inputs keep their content.
 - `make ci` took about 28 minutes on a clean clone of commit f0e4fe0 at four threads beside the top's ECO route, over the 20 minutes aimed at, because synthesis and placement of the partition take most of it.
 
