@@ -62,7 +62,7 @@ Open, each listed in `signoff/pending` with its figure:
 - Rebuild: the machine was replaced with an empty build folder, and the earlier databases, views and reports are gone; their figures stand in the run records. Rebuilt: the partition through its second ECO round, views and sign-off (runs rebuild-1, partition-eco-9), the top from synthesis on the partition's hand-off views to a routed GDS (run top-route-9) and its ECO round (run top-eco-6). `make signoff` then ran on that build folder, whose stage outputs it took up since unchanged inputs carry their commit's time: it wrote the views, ran both sign-offs, and stopped on the top's failed sign-off before the scan shift and the own checks, which were run by hand. It has not run from an empty build folder on this machine (about ten hours of flow). The flow and RTL changes after commit 36358f1 make it rebuild both levels from synthesis.
 - In the flow but not yet built: the cut of the nets that feed cut leaves (run top-cts-7), the block hold pass's choice of an earlier pin on the path, the top ECO round's 270 ps slew threshold and its split of any data net, and the partition's second ECO round's 30 ps setup margin. Not yet in the flow: the partition's register file grid of run partition-ir-1 and the fanout limit of run partition-ir-2. The slew fix's split ran at full size once (run partition-eco-9, one net) and left another net over the limit after the route.
 - The hold pass of `flow/common/block_hold.tcl` repeats the selection loop of `flow/common/hold_fix.tcl`, which was left as it is so that the partition's stage inputs keep their content.
-- `make ci` took about 28 minutes on a clean clone of commit f0e4fe0 at four threads beside the top's ECO route, over the 20 minutes aimed at, because synthesis and placement of the partition take most of it.
+- `make ci` took 23 minutes on a clean clone of commit f50d6cd at four threads beside a partition study at four, over the 20 minutes aimed at, because synthesis and placement of the partition take most of it.
 
 ## Use
 
