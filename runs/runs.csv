@@ -47,3 +47,4 @@ top-ir-1,jodhpur_rtu,874004f,"study on the routed top of run top-route-9: analyz
 top-eco-6,jodhpur_rtu,60a3f01,"ECO round on run top-route-9 with a whole route from the guides (12 passes, 107.2 min), GDS; make signoff on the kept build: both whole sign-offs (partition SIGNOFF OPEN; top SIGNOFF FAIL on gatesim and record, open on ir, slack, clocks, electrical, levels), scan shift and own checks",+11.5 (sign-off),0.0,"met / -14.3 (sign-off; 4 endpoints at FF, -5.1 at TT)",not recorded,0 router violations; sign-off routing and DRC PASS,8327.2 (sign-off),not recorded,not recorded
 top-cts-7,jodhpur_rtu,60a3f01,"study from run top-route-9's placement: tree step with the parent nets of cut leaves cut at 60 um, then the global route stage with its repair (scratch build, no detailed route)",-0.4 (global route stage),not recorded,"+14.8 / -1.1 (global route stage)",0,not run,not recorded,not recorded,not recorded
 partition-ir-2,rtu_partition,60a3f01,"two tries from synthesis to global route in scratch builds: register file grid, pin channel straps, fanout limit 64 (first try also 2-pin macro clusters); both stopped at global route (GRT-0116 overflow 470; GRT-0232 after the repair); drop estimates on the tree database",-44.9 (tree step; second try),not recorded,not recorded,"470 (first try); 0 first route, GRT-0232 after the repair (second try)",not run,not recorded,"107,517 after the tree step (second try)",not recorded
+partition-ir-3,rtu_partition,f50d6cd,"from synthesis to the global route stage in a scratch build: register file grid and fanout limit 64 only; first route and the route after the repair clean, no detailed route","+2.8 (global route stage; -106.2 at the tree step on estimates)",not recorded,"+14.1 / +3.8 (global route stage)",0 (first route and the route after the repair),not run,not recorded,not recorded,not recorded

@@ -60,7 +60,7 @@ Open, each listed in `signoff/pending` with its figure:
 - Surviving mutants: the partition's draw keeps 14, 18, 24 and 27 in all modules and 99, 101, 103 and 109 in control; `make mutant-proofs` proves 14 equivalent and 99, 101, 103 and 109 equivalent in the functional mode from zero registers with node words answering open requests (the specification, section Mutants answered by proof), and 27 only delays an update within the interface's bound. The top's draw keeps the stack pointer's reset value (`make equivalence`) and one clock gate reset term, survivor 95, the change of the partition's survivor 99 in partition 2: a core reset with every slot busy, after which a ray takes slot 24 (the `reset` run), gives the same port trace with and without it, because the registers behind that gate are written before they are read (the specification, section Mutants of the top's draw).
 - The bench reaches odd clock ratios only through `+period_ns` on the core clock; a reset of one domain inside the other's handshake at such ratios is covered by the reset handshake model, not by a bench run.
 - Rebuild: the machine was replaced with an empty build folder, and the earlier databases, views and reports are gone; their figures stand in the run records. Rebuilt: the partition through its second ECO round, views and sign-off (runs rebuild-1, partition-eco-9), the top from synthesis on the partition's hand-off views to a routed GDS (run top-route-9) and its ECO round (run top-eco-6). `make signoff` then ran on that build folder, whose stage outputs it took up since unchanged inputs carry their commit's time: it wrote the views, ran both sign-offs, and stopped on the top's failed sign-off before the scan shift and the own checks, which were run by hand. It has not run from an empty build folder on this machine (about ten hours of flow). The flow and RTL changes after commit 36358f1 make it rebuild both levels from synthesis.
-- In the flow but not yet built: the cut of the nets that feed cut leaves (run top-cts-7), the block hold pass's choice of an earlier pin on the path, the top ECO round's 270 ps slew threshold and its split of any data net, and the partition's second ECO round's 30 ps setup margin. Not yet in the flow: the partition's register file grid of run partition-ir-1 and the fanout limit of run partition-ir-2. The slew fix's split ran at full size once (run partition-eco-9, one net) and left another net over the limit after the route.
+- In the flow but not yet built: the cut of the nets that feed cut leaves (run top-cts-7), the block hold pass's choice of an earlier pin on the path, the top ECO round's 270 ps slew threshold and its split of any data net, and the partition's second ECO round's 30 ps setup margin. Not yet in the flow: the partition's register file grid of run partition-ir-1 and a fanout limit of 64, which together routed clean through the global route stage with timing met there (run partition-ir-3). The slew fix's split ran at full size once (run partition-eco-9, one net) and left another net over the limit after the route.
 - The hold pass of `flow/common/block_hold.tcl` repeats the selection loop of `flow/common/hold_fix.tcl`, which was left as it is so that the partition's stage inputs keep their content.
 - `make ci` took 23 minutes on a clean clone of commit f50d6cd at four threads beside a partition study at four, over the 20 minutes aimed at, because synthesis and placement of the partition take most of it.
 
