@@ -23,6 +23,10 @@ if {![info exists ::partition_views]} {
 }
 set_load 10 [all_outputs]
 
+# fanout
+# with every net under 64 loads and the register file grid, the repaired global route is clean (run partition-ir-3)
+set_max_fanout 64 [current_design]
+
 # port budgets
 # every partition port is registered on both sides of the boundary, so the top's launching or
 # capturing register, its repeaters and the trip across the strip get 60% of the period (667 ps).

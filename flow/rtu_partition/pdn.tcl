@@ -39,12 +39,15 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# register files: their M4 rails meet M5 straps of their own
-# This grid gave 1.17% at the ray store files (run partition-route-3). Straps at 2.7 um over the whole core
-# and 1.2 um over the files routed at first, but the route of the nets repaired at global route then
-# stopped on congestion (runs partition-route-4 and partition-route-5), so the grid stays as routed.
-define_pdn_grid -name register_files -voltage_domains CORE -macro \
-  -cells {fakeregfile_32x46 fakeregfile_128x64} -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 2.4 -offset 1.5
-add_pdn_connect -grid register_files -layers {M4 M5}
-add_pdn_connect -grid register_files -layers {M5 M6}
+# register files: their M4 rails meet three pairs of wide M5 straps of their own, centred on the cell
+# With the 0.12 um straps at 2.4 um the ray store files read 8.17 mV; three 0.216 um pairs take the wide
+# power via and read 1.77 mV, and leave the global route as it was (run partition-ir-1).
+set file_pair [expr {2 * 0.216 + 0.072}]
+foreach {cell pitch} {fakeregfile_32x46 1.2 fakeregfile_128x64 2.4} {
+  set width [expr {double([[[ord::get_db] findMaster $cell] getWidth]) / $micron}]
+  define_pdn_grid -name files_$cell -voltage_domains CORE -macro -cells $cell -halo {1.08 1.08 1.08 1.08}
+  add_pdn_stripe -grid files_$cell -layer M5 -width 0.216 -spacing 0.072 -pitch $pitch -number_of_straps 3 \
+    -offset [expr {round(($width / 2 - $pitch - $file_pair / 2) * 1000) / 1000.0}]
+  add_pdn_connect -grid files_$cell -layers {M4 M5}
+  add_pdn_connect -grid files_$cell -layers {M5 M6}
+}
