@@ -1,6 +1,11 @@
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# slew
+# the partitions' and memories' views set no slew limit on their pins, so the cells' 320 ps bounds every pin,
+# for repair and for sign-off; 878 ps reached a partition input with its driver within the limit (run top-eco-3)
+set_max_transition 320 [current_design]
+
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95

@@ -23,7 +23,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_32x46 */f
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# fanout
+# slew and fanout
+# the register files' views set no slew limit on their pins, so the cells' 320 ps bounds every pin
+set_max_transition 320 [current_design]
 # with every net under 64 loads and the register file grid, the repaired global route is clean (run partition-ir-3)
 set_max_fanout 64 [current_design]
 

@@ -5,13 +5,10 @@
 # that drives a pin over the threshold takes the next stronger cell of its family and threshold voltage,
 # until the net's pins are within it or the family ends.
 
-# A partition's or memory's view sets no slew limit on its pins (878 ps reached a partition input with the
-# driver within the limit, run top-eco-3), so only the standard cells' pins count.
+# Every instance pin counts, the partitions' and memories' too, since the constraints bound them at the
+# cells' 320 ps where their views set no limit.
 proc slew_fix_limited {pin} {
-  if {[catch {sta::sta_to_db_inst [get_cells -of_objects $pin]} inst] || $inst eq "NULL"} {
-    return 0
-  }
-  return [expr {![[$inst getMaster] isBlock]}]
+  return [expr {![catch {sta::sta_to_db_inst [get_cells -of_objects $pin]} inst] && $inst ne "NULL"}]
 }
 
 proc slew_fix_worst {net} {
