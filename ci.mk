@@ -22,8 +22,8 @@ ci-layout:
 
 # function
 ci-bench:
-	signoff run signoff/jodhpur_rtu.toml --only lock,design,bench --out $(SIGNOFF_RUNS)/ci_top_bench
-	signoff run signoff/rtu_partition.toml --only lock,design,bench --out $(SIGNOFF_RUNS)/ci_partition_bench
+	signoff run signoff/jodhpur_rtu.toml --only lock,design,bench,coverage --out $(SIGNOFF_RUNS)/ci_top_bench
+	signoff run signoff/rtu_partition.toml --only lock,design,bench,coverage --out $(SIGNOFF_RUNS)/ci_partition_bench
 
 ci-mutants: ci-bench
 	signoff run signoff/jodhpur_rtu.toml --only mutants -j 6 --out $(SIGNOFF_RUNS)/ci_mutants

@@ -252,8 +252,8 @@ log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR
 # iteration, and the router then stopped on DRT-1231 at a neighbour's pin in its third iteration, with
 # and without a free site beside each new cell (runs partition-eco-5, partition-eco-6). With
 # ECO_REROUTE_ALL set, every signal net loses its wires and keeps its guides, so that pin access and
-# detailed routing start afresh on the patched placement.
-if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+# detailed routing start afresh on the patched placement. A round that changed nothing keeps its wires.
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) && [llength $nets] > 0} {
   set all_nets {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
