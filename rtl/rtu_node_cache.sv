@@ -113,7 +113,7 @@ module rtu_node_cache
   logic                  node_read_zero;
   logic                  node_read_clear;
 
-  // request queues, head register and three entries
+  // request queues, head register and five entries
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_queue
     logic                  store_empty;
     logic                  head_load;
