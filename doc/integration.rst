@@ -35,9 +35,10 @@ Clocks
 
 ``core_clk`` (900 MHz) and ``fabric_clk`` (800 MHz) are asynchronous to each
 other, and the block has its own crossings between them. No phase relation is
-assumed. Each partition has its own clock tree, balanced inside the block, and
-the chip's tree sees the insertion delay in the block's timing view. Both
-clocks must run while either reset is asserted.
+assumed. The crossings and the reset handshake work at any ratio of the two
+clock frequencies. Each partition has its own clock tree, balanced inside the
+block, and the chip's tree sees the insertion delay in the block's timing view.
+Both clocks must run while either reset is asserted.
 
 Port timing
 -----------

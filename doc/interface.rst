@@ -196,7 +196,8 @@ high. Once the sender asserts valid it holds valid and the data unchanged until
 the transfer. Valid never waits for ready. A ready can rise and fall without a
 transfer. The unit follows these rules on ``leaf_*``, ``axi_ar*`` and
 ``axi_rready``, and the shader core and the AXI slave must follow them on the
-others.
+others. While ``core_rst_n`` is asserted, the shader core may drop valid on
+``ray_*`` and ``hit_*`` without a transfer.
 
 Ray word
 --------
@@ -365,22 +366,23 @@ Ray processing
 Dispatch
 ~~~~~~~~
 
-Rays are dispatched in the order in which they are accepted. Dispatch picks a
-partition with a free slot in rotating order, starting after the partition it
-used last, and the partition takes its lowest free slot. From reset, and until
-the first slot is freed, ray n (counting rays only, from 0) goes to partition
-n mod 4, slot n div 4.
+Rays are dispatched in the order in which they are accepted. Dispatch picks, in
+rotating order after the partition it used last, a partition for which it holds
+a slot credit, and the partition places the ray in its lowest free slot when
+the ray arrives. From reset, and until the first slot is freed, ray n (counting
+rays only, from 0) goes to partition n mod 4, slot n div 4.
 
 At dispatch the ray's current interval is [+0, t_max], its stack is empty, its
 overflow flag is clear and its node count is 0. Its first request is the root
-index of the last applied configuration packet. A slot is freed, and its credit
-returned to dispatch, when the ray's done record leaves the partition.
+index of the last applied configuration packet. A slot is freed when the ray's
+done record leaves the partition, and its credit reaches dispatch one cycle
+later, so the slot that a ray takes need not be the one whose credit it used.
 
 Node steps
 ~~~~~~~~~~
 
 Every node word that arrives for the ray counts one visit, and then exactly one
-of the following applies.
+of the following applies, the first in this order whose condition holds.
 
 Memory error
    The word carries a read error. The ray finishes with a done record of
@@ -412,10 +414,9 @@ The records of one node are queued together, candidates first and then the
 done record if the ray finished. The records of one ray reach the leaf port in
 the order produced, and a ray produces no record after its done record.
 
-A node uses the t_max read in its cycle 0, including an update written in that
-same cycle. Later updates are seen by later nodes. Which node of a ray first
-sees an update, and so how many nodes a ray visits after an update is accepted
-at the hit port, is not fixed.
+A node uses the t_max read in its cycle 0. Later updates are seen by later
+nodes. Which node of a ray first sees an update, and so how many nodes a ray
+visits after an update is accepted at the hit port, is not fixed.
 
 Node memory
 -----------
@@ -659,7 +660,7 @@ with the credits below after reset.
    * - ``node_req_credit``
      - in
      - 1
-     - one pulse per entry freed in the top's request queue (4 credits after
+     - one pulse per entry freed in the top's request queue (6 credits after
        reset)
    * - ``node_valid``
      - in
@@ -767,10 +768,11 @@ each reset are given in *Jodhpur-RTU Specification*, section Resets.
      - Outcome
    * - Transfer on a core port while ``core_rst_n`` is asserted
      - A transfer completed before the synchronised reset reaches the port's
-       register is accepted and then lost with the reset. From then on
-       ``ray_ready`` and ``hit_ready`` stay low until the unit can take its
-       first transfer after reset, and ``leaf_valid`` is low until a new record
-       is ready.
+       register is accepted and then lost with the reset. ``ray_ready``,
+       ``hit_ready`` and ``leaf_valid`` are low by the fifth rising edge of
+       ``core_clk`` after ``core_rst_n`` falls. From then on ``ray_ready`` and
+       ``hit_ready`` stay low until the unit can take its first transfer after
+       reset, and ``leaf_valid`` is low until a new record is ready.
    * - Rays, updates and records in the unit at a core reset
      - All are lost, with no done record. The shader core treats every ray in
        flight as lost.

@@ -34,9 +34,12 @@ so a child that the exact test hits is always reported hit. The unit can report
 extra candidates but never misses one.
 
 The unit processes one node per partition per cycle, which is four nodes per
-cycle, while node reads hit the cache without bank conflicts and leaf records
-are at most one in four nodes. The leaf port carries one record per cycle for
-the whole unit, which sets the second condition. The workload run
+cycle, while node reads hit the cache without bank conflicts and there is at
+most one leaf record in any four consecutive nodes of each partition. The leaf
+port carries one record per cycle for the whole unit while two or more
+partitions have records waiting, which sets the second condition. A partition
+alone sends at most four records in five cycles, because its leaf queue has
+four credits on a five-cycle loop (section Credit depths). The workload run
 (``jodhpur_rtu_tb +test=workload``) must show at least 3.96 nodes per cycle
 over its steady window.
 
@@ -186,6 +189,10 @@ together.
    * - 10
      - ``rtu_ray_control``
      - Next request registered in the slot's pending request.
+
+With fewer than four lanes the back of the pipeline is one stage longer, with
+the sort in cycle 9, the push decision in cycle 10 and the next request in
+cycle 11, so the per-ray loop takes 12 cycles.
 
 The unit boundaries (setup inputs in cycle 1 and outputs at the end of cycle 3,
 lane inputs in cycle 4 and outputs at the end of cycle 7, sort outputs at the
@@ -575,8 +582,10 @@ The pointers of each FIFO half in the domain under reset are held until the
 other domain acknowledges that it has stopped using both FIFOs. Then both
 sides clear their pointers before either restarts. An asynchronous pointer
 cleared early would read as full or non-empty on the other side. No port
-accepts a transfer while the logic behind it is in reset, the tag sweep runs,
-or a reset handshake is open.
+accepts a transfer while the logic behind it is in reset. After a core reset
+the ray and hit ports also wait for the tag sweep and for the reset handshake
+to close. During a fabric reset alone they keep running, and no read is issued
+until the round has closed.
 
 Reset handshake
 ~~~~~~~~~~~~~~~
@@ -652,31 +661,45 @@ Minimum length and first transfer
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 16 16 46
+   :widths: 16 13 13 58
 
    * - Reset
      - Minimum length (``core_clk`` cycles)
      - Minimum length (``fabric_clk`` cycles)
      - First accepted transfer after release
    * - ``core_rst_n`` alone
-     - measured from the RTL
-     - measured from the RTL
-     - measured from the RTL (ray and hit ports)
+     - 3
+     - 0
+     - ray and hit ports: the first cycle with ``ray_ready`` and
+       ``hit_ready`` high, more than 67 core cycles after release and after
+       the reset handshake has closed, which waits for the last beat of every
+       read outstanding at the reset
    * - ``fabric_rst_n`` alone
-     - measured from the RTL
-     - measured from the RTL
-     - measured from the RTL (AXI read address)
+     - 0
+     - 3
+     - AXI read address: the first cycle with ``axi_arvalid`` high, no earlier
+       than 7 fabric cycles plus 4 core cycles after release, once the reset
+       handshake has closed and an MSHR without its data waits for its read
    * - both together
-     - measured from the RTL
-     - measured from the RTL
-     - measured from the RTL (ray and hit ports)
+     - 3
+     - 3
+     - ray and hit ports: the first cycle with ``ray_ready`` and
+       ``hit_ready`` high, more than 67 core cycles after release and after
+       the reset handshake has closed
 
-The figures are filled in once the RTL is measured. Their parts are known:
+A reset pin must be held low for at least the length in its row, counted in
+cycles of each clock, and the reset tests of the testbench run at these
+lengths. A reset of one domain alone needs no cycles of the other clock,
+because the other side joins the reset handshake after the reset has ended.
+The figures follow from the RTL:
 
 * An assertion at a pin can miss the first edge of its synchroniser, so a low
   pulse that spans k rising edges gives at least k - 1 cycles of internal
   reset. The synchroniser adds two cycles of its own clock before the reset
   takes effect and two after release.
+* Three cycles of the pin's clock span at least three rising edges and so give
+  at least two cycles of internal reset. One is enough, because every control
+  flop has a synchronous reset.
 * Each partition acts one core cycle later than the top because of its
   registered reset.
 * A gated register group sees its first reset edge in the same cycle as an
@@ -686,8 +709,21 @@ The figures are filled in once the RTL is measured. Their parts are known:
   back through two flops of the own clock. After a core reset alone it also
   waits for the beats of every outstanding read, which depends on the AXI
   slave's latency.
+* A reset holds its side's handshake phase in STOP, and the phase stays there
+  after release until the other side answers, so a round runs in full after a
+  reset of any length.
 * The tag sweep takes 64 core cycles after the top's reset ends, and
   ``ray_ready`` and ``hit_ready`` are registered, which adds one cycle.
+  ``cache_busy`` is registered as well, so with the synchroniser the first
+  cycle with ``ray_ready`` high begins at the 68th ``core_clk`` edge after
+  release at the earliest.
+* After a fabric reset alone the fabric side steps to CLEAR at the third
+  ``fabric_clk`` edge after release at the earliest, at least 2 fabric cycles
+  after it, and only once it sees the core side in CLEAR. The core side's GO,
+  the fabric side's GO and the core side's RUN each follow one crossing later,
+  at least 2 cycles of the receiving clock each, and ``axi_arvalid`` rises at
+  least 3 fabric cycles after the core side's RUN. That gives 7 fabric cycles
+  plus 4 core cycles.
 * After a fabric reset alone, the first reissued read crosses the request FIFO
   (a Gray pointer through two fabric flops) before the fill manager registers
   ``axi_arvalid``.
@@ -912,30 +948,31 @@ length of its credit loop.
      - Credit loop
    * - node input buffer (top to partition)
      - 8
-     - 4 cycles from grant to the word at the partition input, 1 cycle to
-       leave the buffer, 3 cycles for the credit through the partition's
-       output register, the top's register and the counter
+     - 8 cycles: 4 cycles from grant to the word at the partition input, 1
+       cycle to leave the buffer, 3 cycles for the credit through the
+       partition's output register, the top's register and the counter
    * - request queue (partition to top)
-     - 4
-     - partition output register, top register into the queue, and the
-       credit back through a register on each side
+     - 6
+     - 5 cycles: the send, the partition's output register, the queue's head
+       register, where the request can be granted, and the credit back through
+       a register on each side
    * - leaf queue (partition to top)
      - 4
-     - the same structure as the request queue
+     - 5 cycles, the same structure as the request queue, so a partition alone
+       sends at most four records in five cycles
    * - hit-update buffer (top to partition)
      - 2
-     - the same structure, with the write into the ray RAM in place of the
-       queue pop
+     - 5 cycles, the same structure, with the write into the ray RAM in place
+       of the queue pop (4 cycles for an update dropped for its tag, which
+       frees its entry on arrival)
    * - ray slots (dispatch to partition)
      - 32
      - one credit per slot, returned when the done record leaves the
        partition
 
 The hit-update buffer is shorter than its loop. A stream of updates to one
-partition is limited to about one update in two cycles, which is accepted
-because every update follows a primitive test in the shader core. The loop
-lengths are derived from the register stages and are to be confirmed from the
-RTL.
+partition is taken at two updates every five cycles, which is accepted
+because every update follows a primitive test in the shader core.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1218,10 +1255,14 @@ further change: its misses are timing and layout misses, closed in the flow and
 by ECO. From the freeze on, every change to ``rtl/`` states in its commit the
 report, review finding or failing test that requires it.
 
-One change has followed. The gate-level runs of the top's hand-off netlist
+Two changes have followed. The gate-level runs of the top's hand-off netlist
 failed from one random start on a check in the ray control that no leaf credit
-returns while every credit is home: that random start gave the partition's reset
-register one low edge while the top's logic register stayed high, so the check
-was armed with the top unreset. The check is now armed once the reset has been
-low on two edges in a row. The change touches only the bench's checks, which
-synthesis does not keep.
+returns while every credit is home: that random start gave the partition's
+reset register one low edge while the top's logic register stayed high, so the
+check was armed with the top unreset. The check is now armed once the reset has
+been low on two edges in a row. The change touches only the bench's checks,
+which synthesis does not keep.
+
+The second change brings the comment over the node cache's request queues in
+line with the package (a head register and five entries). It changes no
+logic.
