@@ -668,7 +668,7 @@ Minimum length and first transfer
      - Minimum length (``fabric_clk`` cycles)
      - First accepted transfer after release
    * - ``core_rst_n`` alone
-     - 3
+     - 4
      - 0
      - ray and hit ports: the first cycle with ``ray_ready`` and
        ``hit_ready`` high, more than 67 core cycles after release and after
@@ -676,30 +676,35 @@ Minimum length and first transfer
        read outstanding at the reset
    * - ``fabric_rst_n`` alone
      - 0
-     - 3
+     - 4
      - AXI read address: the first cycle with ``axi_arvalid`` high, no earlier
        than 7 fabric cycles plus 4 core cycles after release, once the reset
        handshake has closed and an MSHR without its data waits for its read
    * - both together
-     - 3
-     - 3
+     - 4
+     - 4
      - ray and hit ports: the first cycle with ``ray_ready`` and
        ``hit_ready`` high, more than 67 core cycles after release and after
        the reset handshake has closed
 
 A reset pin must be held low for at least the length in its row, counted in
-cycles of each clock, and the reset tests of the testbench run at these
-lengths. A reset of one domain alone needs no cycles of the other clock,
-because the other side joins the reset handshake after the reset has ended.
-The figures follow from the RTL:
+cycles of each clock. A reset of one domain alone needs no cycles of the other
+clock, because the other side joins the reset handshake after the reset has
+ended. The simulator never misses a synchroniser edge, so the reset tests of
+the testbench use pulses of three cycles of the pin's own clock, which give the
+internal reset and the release timing of a four-cycle pulse whose first edge
+is missed. The figures follow from the RTL:
 
 * An assertion at a pin can miss the first edge of its synchroniser, so a low
   pulse that spans k rising edges gives at least k - 1 cycles of internal
   reset. The synchroniser adds two cycles of its own clock before the reset
   takes effect and two after release.
-* Three cycles of the pin's clock span at least three rising edges and so give
-  at least two cycles of internal reset. One is enough, because every control
-  flop has a synchronous reset.
+* Four cycles of the pin's clock span at least four rising edges. When the
+  synchroniser misses the first, the port registers still take the reset at
+  the fourth edge, so every port is low at the first edge after release, and
+  every control flop, which has a synchronous reset, sees at least three
+  cycles of it. After a three-cycle pulse whose first edge is missed, a ready
+  or valid from before the reset could still be seen at that edge.
 * Each partition acts one core cycle later than the top because of its
   registered reset.
 * A gated register group sees its first reset edge in the same cycle as an
