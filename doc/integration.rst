@@ -65,8 +65,8 @@ The chip must meet these conditions:
   beat of a read issued before a fabric reset arrives after it. A stale beat
   would carry the ID of a read issued later.
 * The block has no asynchronous reset inside, so ``axi_arvalid`` and
-  ``axi_rready`` fall a few fabric cycles after ``fabric_rst_n`` is asserted,
-  once the reset has passed its synchroniser. The interconnect must ignore the
+  ``axi_rready`` are low by the fifth rising edge of ``fabric_clk`` after
+  ``fabric_rst_n`` falls, once the reset has passed its synchroniser. The interconnect must ignore the
   block's AXI outputs while it is itself held in reset.
 * After a core reset the block holds ``ray_ready`` and ``hit_ready`` low for the
   tag sweep and the reset handshake. The shader core must not rely on a fixed
@@ -77,7 +77,8 @@ Shader core
 
 The shader core must meet these obligations:
 
-* Hold valid and data stable until the transfer on ``ray_*`` and ``hit_*``.
+* Hold valid and data stable until the transfer on ``ray_*`` and ``hit_*``,
+  except while ``core_rst_n`` is asserted.
 * Send a configuration packet before the first ray after reset, because the
   root register is 0 until one is applied.
 * Keep the hierarchy in memory unchanged while rays run, and send a

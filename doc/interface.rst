@@ -781,8 +781,8 @@ each reset are given in *Jodhpur-RTU Specification*, section Resets.
        issues no new read, and accepts and drops every beat of the reads
        outstanding.
    * - Transfer on the AXI port while ``fabric_rst_n`` is asserted
-     - ``axi_arvalid`` and ``axi_rready`` go low once the synchronised reset
-       reaches their registers. Every read in flight is lost, and the slave
+     - ``axi_arvalid`` and ``axi_rready`` are low by the fifth rising edge of
+       ``fabric_clk`` after ``fabric_rst_n`` falls. Every read in flight is lost, and the slave
        must not return beats of a read issued before the reset.
    * - Core ports during a fabric reset alone
      - They keep running. Misses wait in their MSHRs, and the reads of MSHRs

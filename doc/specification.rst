@@ -690,10 +690,9 @@ Minimum length and first transfer
 A reset pin must be held low for at least the length in its row, counted in
 cycles of each clock. A reset of one domain alone needs no cycles of the other
 clock, because the other side joins the reset handshake after the reset has
-ended. The simulator never misses a synchroniser edge, so the reset tests of
-the testbench use pulses of three cycles of the pin's own clock, which give the
-internal reset and the release timing of a four-cycle pulse whose first edge
-is missed. The figures follow from the RTL:
+ended. The reset tests of the testbench run at these lengths. The simulator
+never misses a synchroniser edge, so the case of a missed first edge rests on
+the reasoning below. The figures follow from the RTL:
 
 * An assertion at a pin can miss the first edge of its synchroniser, so a low
   pulse that spans k rising edges gives at least k - 1 cycles of internal
@@ -1254,7 +1253,7 @@ inverted bit turns it into -inf, which ends the ray.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6811a50, the last commit that changes ``rtl/``. The
+The RTL is frozen at commit 6811a50. The
 first full pass of both levels through routing and sign-off calls for no
 further change: its misses are timing and layout misses, closed in the flow and
 by ECO. From the freeze on, every change to ``rtl/`` states in its commit the

@@ -7,8 +7,8 @@ module jodhpur_rtu_tb;
   import rtu_tb_pkg::*;
 
   // shortest reset pulse, in periods of the reset's own clock
-  localparam int CORE_RESET_CYCLES = 3;
-  localparam int FABRIC_RESET_CYCLES = 3;
+  localparam int CORE_RESET_CYCLES = 4;
+  localparam int FABRIC_RESET_CYCLES = 4;
 
   // A transfer may still complete in the first edges after a reset pin falls, until the
   // synchronised reset reaches the port register (two synchroniser flops and the register).

@@ -42,7 +42,7 @@ Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) wi
 
 ## Status
 
-The RTL is frozen at commit 6811a50 (see the specification, section RTL freeze): from there on, a change to `rtl/` names in its commit the report, review finding or failing test that calls for it. Two changes have followed: commit fb46d3e, which arms the ray control's bench checks on two low reset edges in a row, for the top's failing gate-level runs, and commit 5e9b1d7, which corrects the comment over the node cache's request queues and changes no logic.
+The RTL is frozen at commit 6811a50 (see the specification, section RTL freeze): from there on, a change to `rtl/` names in its commit the report, review finding or failing test that calls for it. Two changes have followed: commit fb46d3e, which arms the ray control's bench checks on two low reset edges in a row, for the top's failing gate-level runs, and commit 8a53fa3, which corrects the comment over the node cache's request queues and changes no logic.
 
 Closed: the specification, interface and design review documents; the full RTL at its planned structure (LANES = 4); the reference model and the exact double-precision traversal; the testbench, every run passing at both levels, with full line coverage and both levels' mutation bars met; the three protocol models; constraints for both levels and both modes; both levels placed within the stage's slack target; the scan chains of both levels, each chain end through a port buffer; the four-state run; the project's own checks, each with its fault case; the hand-off view writer and `make signoff`; the partition rebuilt from its sources and routed with its repair at global route (0 router and antenna violations), the ECO stage on it with a whole route from the guides (0 router violations) and the tree step's clock gate balance, which closes the port register skew, its hand-off views, and one whole sign-off run on the result with its figures recorded, in which clocks, equivalence, the RTL and gate-level checks, the bench on the netlist, power, LVS, routing, placement, grid, structure, parasitics, corners, crossings, macros, constraints and coverage pass. The top routed, extracted and streamed to GDS on the partition's views, and its ECO stage routed clean with a whole route from the guides, with one whole sign-off run on each; flat timing and the two-level IR sum run on both routed levels. On this machine: the partition rebuilt through its second ECO round with hold met at every corner and sign-off routing, LVS and DRC passing (run partition-eco-9); the top rebuilt from synthesis on the partition's hand-off views to a clean first route with setup met at every corner and sign-off's clock slew passing (run top-route-9), and its ECO stage's round routed clean with a whole route, the hand-off set, with sign-off's routing, LVS and DRC passing on it; one `make signoff` on the kept build folder ran the whole sign-off of both levels on their hand-off sets (run top-eco-6).
 
