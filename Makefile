@@ -44,14 +44,16 @@ partition-route: partition-grt
 partition-final: partition-route
 	$(PARTITION_FLOW) finish
 
-# hand-off views of the routed partition, one corner a session, without the driving cell
+# hand-off views, one corner a session, without the driving cell: $(1) flow, $(2) design, $(3) source stem,
+# $(4) results folder, $(5) constraints; each file is removed first, so that a failed session leaves none
 VIEW_CORNERS := slow fast typical
 VIEW_SOURCE ?= 6_final
-PARTITION_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(PARTITION_FLOW) $(2) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl \
-	  CORNERS=$(corner) VIEW_SOURCE=$(1) VIEW_SDC=$(CURDIR)/constraints/rtu_partition/views.sdc \
-	  RUN_LOG_NAME_STEM=views_$(corner) &&) \
-	  for corner in $(VIEW_CORNERS); do test -s $(3)/rtu_partition_$$corner.lib || exit 1; done && \
-	  test -s $(3)/rtu_partition.lef
+WRITE_VIEWS = rm -f $(4)/$(2).lef $(foreach corner,$(VIEW_CORNERS),$(4)/$(2)_$(corner).lib) && \
+	  $(foreach corner,$(VIEW_CORNERS),$(1) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl \
+	  CORNERS=$(corner) VIEW_SOURCE=$(3) VIEW_SDC=$(5) RUN_LOG_NAME_STEM=views_$(corner) &&) \
+	  for corner in $(VIEW_CORNERS); do test -s $(4)/$(2)_$$corner.lib || exit 1; done && \
+	  test -s $(4)/$(2).lef
+PARTITION_VIEWS = $(call WRITE_VIEWS,$(PARTITION_FLOW) $(2),rtu_partition,$(1),$(3),$(CURDIR)/constraints/rtu_partition/views.sdc)
 
 partition-views: partition-eco-2
 	$(call PARTITION_VIEWS,6_final,FLOW_VARIANT=eco2,$(PARTITION_FINAL))
@@ -91,7 +93,8 @@ ci-flow: partition-place
 	$(MAKE) check-floorplan
 
 # sign-off of both levels from a clean checkout: the partition to GDS and its views, the top to GDS on
-# them, the command at each level, then the project's own checks, each run (-k) whatever the others give
+# them, the command at each level, the top's views, the scan shift of both levels, then the project's own
+# checks, each run (-k) whatever the others give
 SIGNOFF_OUT := $(CURDIR)/build/signoff
 SIGNOFF_CORES ?= 12
 signoff-partition: partition-views
@@ -106,7 +109,9 @@ signoff-top: top-eco
 signoff: signoff-partition
 	status=0; \
 	$(MAKE) signoff-top || status=1; \
+	$(MAKE) top-views || status=1; \
 	$(MAKE) scan-shift SCAN_DATABASE=$(PARTITION_FINAL)/6_final.odb || status=1; \
+	$(MAKE) scan-shift-top || status=1; \
 	$(MAKE) -k checks CHECKS_TOP_RESULTS=$(TOP_ECO_RESULTS) FLOORPLAN_TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb \
 	  FLOORPLAN_PARTITION_ODB=$(PARTITION_FINAL)/6_final.odb \
 	  VT_PARTITION_ODB=$(PARTITION_FINAL)/6_final.odb VT_TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb FLAT_PARASITICS=spef \

@@ -31,7 +31,8 @@ ci-mutants: ci-bench
 # the top is synthesised against the placed partition's abstract, one corner a session, in place of the
 # routed partition's hand-off views
 CI_PARTITION_VIEWS = PARTITION_LEF=$(PARTITION_RESULTS)/rtu_partition.lef \
-  PARTITION_SLOW_LIB=$(PARTITION_RESULTS)/rtu_partition_slow.lib PARTITION_FAST_LIB=$(PARTITION_RESULTS)/rtu_partition_fast.lib
+  PARTITION_SLOW_LIB=$(PARTITION_RESULTS)/rtu_partition_slow.lib PARTITION_FAST_LIB=$(PARTITION_RESULTS)/rtu_partition_fast.lib \
+  PARTITION_TYPICAL_LIB=$(PARTITION_RESULTS)/rtu_partition_typical.lib
 
 ci-partition-placed: partition-place
 	$(PARTITION_FLOW) place

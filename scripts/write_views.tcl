@@ -1,13 +1,25 @@
-# hand-off views of a routed block for one corner: run once for each corner, with CORNERS set to it alone,
+# hand-off views of a block for one corner: run once for each corner, with CORNERS set to it alone,
 # since with several corners loaded the fast view takes the slow clock-to-output
 source $::env(SCRIPTS_DIR)/load.tcl
-set corner $::env(CORNERS)
-if {[llength $corner] != 1} {
-  error "views: one corner a session, got '$corner'"
+# read_liberty.tcl takes the name corner for its own loop and unsets it
+set view_corner $::env(CORNERS)
+if {[llength $view_corner] != 1} {
+  error "views: one corner a session, got '$view_corner'"
 }
+set start [clock seconds]
 set stem [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "6_final"}]
-load_design $stem.odb $stem.sdc
+
+# The flow's copy of the constraints sets an input driving cell, which no command removes and which
+# the model would count into every arc, so the database is read with the view constraints alone.
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db {*}[hier_options] $::env(RESULTS_DIR)/$stem.odb
 read_sdc $::env(VIEW_SDC)
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 
 set spef $::env(RESULTS_DIR)/$stem.spef
 if {[file exists $spef]} {
@@ -15,11 +27,17 @@ if {[file exists $spef]} {
 } else {
   estimate_parasitics -placement
 }
-set_propagated_clock [all_clocks]
+
+# Before the clock tree (flow stages 1 to 3) a clock port drives every sink over one unbuffered net, which
+# at the top's placement put 9 ns on each clock arc, so the clocks stay ideal there as the flow has them.
+if {![regexp {^[123]_} $stem]} {
+  set_propagated_clock [all_clocks]
+}
 
 # the model counts source latency, which belongs to the parent
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-if {$corner eq "slow"} {
+write_timing_model -scene $view_corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }
+utl::report "views: $view_corner corner of $stem in [expr {[clock seconds] - $start}] s"

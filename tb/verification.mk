@@ -6,7 +6,7 @@ DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$
 BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(TOP_DESIGN)'))['bench']['files']))")
 CELL_MODELS := tb/macros/*.sv tb/cells/asap7_clock_gates.v
 
-.PHONY: xcheck xcheck-fault scan-shift scan-shift-fault equivalence equivalence-fault mutant-proofs mutant-proofs-fault
+.PHONY: xcheck xcheck-fault scan-shift scan-shift-fault scan-shift-top equivalence equivalence-fault mutant-proofs mutant-proofs-fault
 
 # four-state run
 XCHECK := $(VERIFICATION)/xcheck
@@ -29,11 +29,12 @@ xcheck-fault:
 	@echo "four-state run fails on a leaf valid register without reset, as it must"
 
 # scan shift at netlist level: SCAN_DATABASE is the level's database, SCAN_BLOCK_DATABASE the hardened block's
-SCAN := $(VERIFICATION)/scan
+SCAN ?= $(VERIFICATION)/scan
 SCAN_TOP ?= rtu_partition
 SCAN_DATABASE ?= $(CURDIR)/build/flow/results/asap7/rtu_partition/base/3_place.odb
 SCAN_BLOCK_DATABASE ?=
-SCAN_FAULT_CHAIN ?= 2
+SCAN_FAULT_CHAINS ?= 2
+SCAN_TIMEOUT ?= 1800
 SCAN_NETLISTS := $(SCAN)/$(SCAN_TOP).v $(if $(SCAN_BLOCK_DATABASE),$(SCAN)/block.v)
 ASAP7_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SCAN_LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(ASAP7_LIBERTY)/asap7sc7p5t_,AO_$(vt)_TT_nldm_211120.lib.gz \
@@ -42,8 +43,11 @@ SCAN_LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(ASAP7_LIBERTY)/asap7sc7p
 SCAN_CELLS := $(SCAN)/asap7_cells.v $(CELL_MODELS)
 SCAN_TRACE = python3 tb/scan/scan_chains.py --top $(SCAN_TOP) --cells $(SCAN_CELLS) --report $(1)/chains.md \
   --include $(1)/scan_chains.vh --instance $(1)/scan_instance.vh
+# a time-out leaves the log without its verdict line, so it fails as any other cut-short run
 SCAN_SIMULATE = iverilog -g2012 -o $(1)/shift.vvp -s scan_shift_tb -I $(2) $(SCAN_CELLS) $(3) tb/scan/scan_shift_tb.sv \
-  > $(1)/build.log 2>&1 && timeout 1800 vvp -n $(1)/shift.vvp > $(1)/shift.log 2>&1; grep "^SCAN" $(1)/shift.log
+  > $(1)/build.log 2>&1 && { start=$$(date +%s); timeout $(SCAN_TIMEOUT) vvp -n $(1)/shift.vvp > $(1)/shift.log 2>&1 || \
+  echo "SCAN SHIFT ERROR: vvp exit status $$? (time-out $(SCAN_TIMEOUT) s)" >> $(1)/shift.log; \
+  echo "$$(($$(date +%s) - start)) s" > $(1)/seconds; }; grep "^SCAN" $(1)/shift.log; echo "simulation: $$(cat $(1)/seconds)"
 
 scan-shift:
 	rm -rf $(SCAN)
@@ -60,21 +64,33 @@ scan-shift:
 	$(call SCAN_SIMULATE,$(SCAN),$(SCAN),$(SCAN_NETLISTS))
 	grep -qx "SCAN SHIFT PASS" $(SCAN)/shift.log
 
-# one scan input tied low in a copy of the netlist: the trace must stop there, and the shift
-# against the intact chain table must fail on that chain alone
+# a scan input tied low on each chain named, in a copy of the netlist: the trace must stop on those chains
+# alone, and the shift against the intact chain table must fail on them alone
 SCAN_FAULT := $(SCAN)/fault
 scan-shift-fault: scan-shift
 	rm -rf $(SCAN_FAULT)
 	mkdir -p $(SCAN_FAULT)/trace
-	$(call SCAN_TRACE,$(SCAN_FAULT)) --fault-chain $(SCAN_FAULT_CHAIN) --fault-netlist $(SCAN_FAULT)/$(SCAN_TOP).v \
+	$(call SCAN_TRACE,$(SCAN_FAULT)) --fault-chain $(SCAN_FAULT_CHAINS) --fault-netlist $(SCAN_FAULT)/$(SCAN_TOP).v \
 	  $(SCAN_NETLISTS)
 	! $(call SCAN_TRACE,$(SCAN_FAULT)/trace) $(SCAN_FAULT)/$(SCAN_TOP).v $(filter-out $(SCAN)/$(SCAN_TOP).v,$(SCAN_NETLISTS)) \
 	  > $(SCAN_FAULT)/trace.log
-	grep -q "scan chains: FAIL .*chain from scan_in\[$(SCAN_FAULT_CHAIN)\] ends after" $(SCAN_FAULT)/trace.log
+	test "$$(grep -c "^scan chains: FAIL" $(SCAN_FAULT)/trace.log)" = $(words $(SCAN_FAULT_CHAINS))
+	$(foreach chain,$(SCAN_FAULT_CHAINS),grep -q "scan chains: FAIL .*chain from scan_in\[$(chain)\] ends after" \
+	  $(SCAN_FAULT)/trace.log &&) true
 	-$(call SCAN_SIMULATE,$(SCAN_FAULT),$(SCAN),$(SCAN_FAULT)/$(SCAN_TOP).v $(filter-out $(SCAN)/$(SCAN_TOP).v,$(SCAN_NETLISTS)))
-	grep -qx "SCAN SHIFT FAIL: 1 of [0-9]* chains" $(SCAN_FAULT)/shift.log
-	grep -q "^SCAN chain $(SCAN_FAULT_CHAIN): length [0-9]*, [1-9]" $(SCAN_FAULT)/shift.log
-	@echo "scan shift fails on a tied scan input, as it must"
+	grep -qx "SCAN SHIFT FAIL: $(words $(SCAN_FAULT_CHAINS)) of [0-9]* chains" $(SCAN_FAULT)/shift.log
+	$(foreach chain,$(SCAN_FAULT_CHAINS),grep -q "^SCAN chain $(chain): length [0-9]*, [1-9]" $(SCAN_FAULT)/shift.log &&) true
+	@echo "scan shift fails on each tied scan input, as it must"
+
+# The top's hand-off netlist with the partition's inside it, in a folder of its own. Chains 0 to 15 run
+# through the partitions' pins and 16 to 19 are the top's own; the fault case ties the pin of chain 6 at
+# partition 1 and a flop of chain 17.
+TOP_SCAN_DATABASE ?= $(TOP_ECO_RESULTS)/6_final.odb
+TOP_SCAN_BLOCK_DATABASE ?= $(PARTITION_FINAL)/6_final.odb
+
+scan-shift-top:
+	$(MAKE) scan-shift-fault SCAN=$(VERIFICATION)/scan_top SCAN_TOP=jodhpur_rtu SCAN_DATABASE=$(TOP_SCAN_DATABASE) \
+	  SCAN_BLOCK_DATABASE=$(TOP_SCAN_BLOCK_DATABASE) SCAN_FAULT_CHAINS="6 17"
 
 # The stack's top pointer reset to 2'b10 in slot 29 only turns that slot's ring, so the copy
 # must prove equivalent to the design. The solver answers the base and the step, both unsat.

@@ -38,6 +38,7 @@ export ASAP7_USE_VT = LVT SLVT
 PARTITION_LEF ?= $(PROJECT_ROOT)/build/flow/results/asap7/rtu_partition/eco2/rtu_partition.lef
 PARTITION_SLOW_LIB ?= $(PROJECT_ROOT)/build/flow/results/asap7/rtu_partition/eco2/rtu_partition_slow.lib
 PARTITION_FAST_LIB ?= $(PROJECT_ROOT)/build/flow/results/asap7/rtu_partition/eco2/rtu_partition_fast.lib
+PARTITION_TYPICAL_LIB ?= $(PROJECT_ROOT)/build/flow/results/asap7/rtu_partition/eco2/rtu_partition_typical.lib
 
 SRAM_LEFS = $(KIT_MACROS)/lef/fakeram7_64x256.lef $(KIT_MACROS)/lef/fakeram7_64x28.lef
 SRAM_LIBS = $(KIT_MACROS)/lib/NLDM/fakeram7_64x256.lib $(KIT_MACROS)/lib/NLDM/fakeram7_64x28.lib
@@ -51,6 +52,8 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PARTITION_SLOW_LIB)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_FAST_LIB)
+# for the typical timing view only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_TYPICAL_LIB)
 
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
 

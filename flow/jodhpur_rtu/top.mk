@@ -16,7 +16,8 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
   $(if $(PARTITION_LEF),PARTITION_LEF=$(PARTITION_LEF)) \
   $(if $(PARTITION_SLOW_LIB),PARTITION_SLOW_LIB=$(PARTITION_SLOW_LIB)) \
-  $(if $(PARTITION_FAST_LIB),PARTITION_FAST_LIB=$(PARTITION_FAST_LIB))
+  $(if $(PARTITION_FAST_LIB),PARTITION_FAST_LIB=$(PARTITION_FAST_LIB)) \
+  $(if $(PARTITION_TYPICAL_LIB),PARTITION_TYPICAL_LIB=$(PARTITION_TYPICAL_LIB))
 
 .PHONY: top-synth top-floorplan top-place top-image top-groute-placed top-groute top-cts top-route top-final top-sources
 
@@ -108,3 +109,15 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_SOURCE) $(TOP_ECO_SPEF) $(TOP_ECO_DEPE
 
 $(TOP_ECO_SOURCE) $(TOP_ECO_SPEF) &:
 	$(MAKE) top-final
+
+# hand-off views of the top from its ECO stage, as the partition's
+TOP_VIEWS = $(call WRITE_VIEWS,$(TOP_ORFS) $(2),jodhpur_rtu,$(1),$(3),$(CURDIR)/constraints/jodhpur_rtu/views.sdc)
+
+.PHONY: top-views top-views-placed
+
+top-views: top-eco
+	$(call TOP_VIEWS,6_final,FLOW_VARIANT=eco,$(TOP_ECO_RESULTS))
+
+# the placed top on placement parasitics, to try the views before the route
+top-views-placed: top-place
+	$(call TOP_VIEWS,3_place,,$(TOP_RESULTS))

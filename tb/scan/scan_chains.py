@@ -158,6 +158,7 @@ class Tracer:
         self.modules = modules
         self.cells = cells
         self.inner = {}
+        self.entries = {}
         for module in modules.values():
             for instance, (master, pins) in module.instances.items():
                 if master in modules:
@@ -210,6 +211,7 @@ class Tracer:
         module = self.modules[module_name]
         net = module.root(start)
         flops = []
+        entries = []
         inversions = 0
         while True:
             found = self.sinks(module, net, False)
@@ -224,6 +226,7 @@ class Tracer:
             if kind == "port":
                 result = (flops, inversions, target)
                 self.inner[key] = result
+                self.entries[key] = entries
                 return result
             if kind == "flop":
                 flops.append(("", target))
@@ -231,6 +234,7 @@ class Tracer:
                 net = self.output_net(module, target, "QN")
                 continue
             instance, pin = target
+            entries.append(target)
             master = module.instances[instance][0]
             inner_flops, inner_inversions, out_pin = self.chain(master, pin)
             flops.extend((f"{instance}/{prefix}" if prefix else instance, flop) for prefix, flop in inner_flops)
@@ -242,24 +246,50 @@ class Tracer:
             net = module.root(bits[int(index.rstrip("]")) if index else 0])
 
 
-def tie_scan_input(path, instance, output):
-    with open(path) as source:
-        text = source.read()
+def tie_scan_input(text, instance):
+    position, end = instance_statement(text, instance)
+    statement = text[position:end]
+    tied = re.sub(r"\.SI\((.*?)\)", ".SI(1'b0)", statement, count=1)
+    if tied == statement:
+        raise ChainError(f"flop {instance} has no SI connection")
+    return text[:position] + tied + text[end:]
+
+
+def instance_statement(text, instance):
     if re.match(r"^\w+$", instance):
         pattern = r"\s" + re.escape(instance) + r"\s*\("
     else:
         pattern = r"\s\\" + re.escape(instance) + r"\s+\("
     match = re.search(pattern, text)
     if not match:
-        raise ChainError(f"flop {instance} not found in {path}")
-    position = match.start()
-    end = text.find(";", position)
+        raise ChainError(f"instance {instance} not found")
+    return match.start(), text.find(";", match.start())
+
+
+# the block's scan input bit tied low where the chain enters it
+def tie_block_input(text, instance, pin, width):
+    position, end = instance_statement(text, instance)
     statement = text[position:end]
-    tied = re.sub(r"\.SI\((.*?)\)", ".SI(1'b0)", statement, count=1)
-    if tied == statement:
-        raise ChainError(f"flop {instance} has no SI connection")
-    with open(output, "w") as target:
-        target.write(text[:position] + tied + text[end:])
+    port, _, index = pin.partition("[")
+    index = int(index.rstrip("]")) if index else 0
+    match = re.search(r"\." + re.escape(port) + r"\s*\(", statement)
+    if not match:
+        raise ChainError(f"{instance} has no {port} connection")
+    close = statement.find(")", match.end())
+    expression = statement[match.end():close].strip()
+    if expression.startswith("{"):
+        items = [item.strip() for item in split_concatenation(expression[1:-1])]
+    elif width == 1:
+        items = [expression]
+    else:
+        items = list(reversed(Module("").bits(expression, width)))
+        if not all(re.match(r"^[A-Za-z_]\w*\[\d+\]$", item) for item in items):
+            raise ChainError(f"{instance}.{port} connection {expression!r} not split")
+    if len(items) != width:
+        raise ChainError(f"{instance}.{port} connects {len(items)} bits, not {width}")
+    items[width - 1 - index] = "1'b0"
+    statement = statement[:match.end()] + "{" + ", ".join(items) + "}" + statement[close:]
+    return text[:position] + statement + text[end:]
 
 
 def main():
@@ -269,7 +299,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--include", required=True)
     parser.add_argument("--instance", required=True)
-    parser.add_argument("--fault-chain", type=int)
+    parser.add_argument("--fault-chain", type=int, nargs="+")
     parser.add_argument("--fault-netlist")
     parser.add_argument("netlists", nargs="+")
     options = parser.parse_args()
@@ -283,14 +313,23 @@ def main():
             raise ChainError(f"{options.top} has no scan_in and scan_out ports")
         tracer = Tracer(modules, read_cell_ports(options.cells))
         count = top.ports["scan_in"][1]
-        chains = []
-        for index in range(count):
+    except (ChainError, OSError) as error:
+        print(f"scan chains: FAIL {error}")
+        return 1
+
+    # every chain is traced, so that a fault reports each broken chain
+    chains = []
+    failures = 0
+    for index in range(count):
+        try:
             flops, inversions, end = tracer.chain(options.top, f"scan_in[{index}]")
             if end != f"scan_out[{index}]":
                 raise ChainError(f"chain from scan_in[{index}] ends at {end}")
             chains.append((flops, inversions))
-    except (ChainError, OSError) as error:
-        print(f"scan chains: FAIL {error}")
+        except ChainError as error:
+            print(f"scan chains: FAIL {error}")
+            failures += 1
+    if failures:
         return 1
 
     # chain table
@@ -337,15 +376,32 @@ def main():
     with open(options.instance, "w") as include:
         include.write("\n".join(lines) + "\n")
 
-    # a copy with one scan input tied, from the middle of the chain
-    if options.fault_chain is not None:
-        flops = [flop for prefix, flop in chains[options.fault_chain][0] if not prefix]
-        if not flops:
-            print(f"scan chains: FAIL chain {options.fault_chain} has no flop of {options.top} to break")
-            return 1
-        flop = flops[len(flops) // 2]
-        tie_scan_input(options.netlists[0], flop, options.fault_netlist)
-        print(f"fault: SI of {flop} tied low in {options.fault_netlist}")
+    # a copy with a scan input tied on each chain named, at the middle one of the level's own flops on
+    # the chain, or at the block pin where the chain enters its first block if it has none
+    if options.fault_chain:
+        with open(options.netlists[0]) as source:
+            text = source.read()
+        for chain in options.fault_chain:
+            flops = [flop for prefix, flop in chains[chain][0] if not prefix]
+            entries = tracer.entries[(options.top, f"scan_in[{chain}]")]
+            try:
+                if flops:
+                    flop = flops[len(flops) // 2]
+                    text = tie_scan_input(text, flop)
+                    print(f"fault: chain {chain}, SI of {flop} tied low in {options.fault_netlist}")
+                elif entries:
+                    instance, pin = entries[0]
+                    port = pin.partition("[")[0]
+                    width = modules[top.instances[instance][0]].ports[port][1]
+                    text = tie_block_input(text, instance, pin, width)
+                    print(f"fault: chain {chain}, {instance}/{pin} tied low in {options.fault_netlist}")
+                else:
+                    raise ChainError(f"chain {chain} has no flop or block pin of {options.top} to break")
+            except ChainError as error:
+                print(f"scan chains: FAIL {error}")
+                return 1
+        with open(options.fault_netlist, "w") as target:
+            target.write(text)
     return 0
 
 
