@@ -1,4 +1,7 @@
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# the timing views are written without a driving cell, which their arcs would otherwise count
+if {![info exists ::top_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # slew
