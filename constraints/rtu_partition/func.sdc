@@ -24,8 +24,6 @@ if {![info exists ::partition_views]} {
 set_load 10 [all_outputs]
 
 # slew and fanout
-# the register files' views set no slew limit on their pins, so the cells' 320 ps bounds every pin
-set_max_transition 320 [current_design]
 # with every net under 64 loads and the register file grid, the repaired global route is clean (run partition-ir-3)
 set_max_fanout 64 [current_design]
 
