@@ -690,9 +690,10 @@ Minimum length and first transfer
 A reset pin must be held low for at least the length in its row, counted in
 cycles of each clock. A reset of one domain alone needs no cycles of the other
 clock, because the other side joins the reset handshake after the reset has
-ended. The reset tests of the testbench run at these lengths. The simulator
-never misses a synchroniser edge, so the case of a missed first edge rests on
-the reasoning below. The figures follow from the RTL:
+ended. The reset tests of the testbench run at these lengths. A simulator never
+misses a synchroniser edge, so every second pulse at the minimum in those tests
+is one cycle shorter, which gives the internal reset of a pulse at the minimum
+whose first edge is missed. The figures follow from the RTL:
 
 * An assertion at a pin can miss the first edge of its synchroniser, so a low
   pulse that spans k rising edges gives at least k - 1 cycles of internal
@@ -1074,7 +1075,8 @@ settings it shares and keeps a test name of its own for running it alone
      - leaf port stalls on scenes with many leaves
    * - ``hit_race``
      - late updates against slot reuse, an update in each cycle of the node
-       loop, t_max at the ends of the FP32 range (``t_max_limits``), the write
+       loop, any_hit rays in all 128 slots that must run until their own
+       update, t_max at the ends of the FP32 range (``t_max_limits``), the write
        port race, and random updates
    * - ``workload``, ``virus``
      - the throughput figures and the virus run's power window

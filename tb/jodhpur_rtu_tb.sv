@@ -705,7 +705,22 @@ module jodhpur_rtu_tb;
     send_stray_update(random.below(128));
   endfunction
 
-  task automatic core_reset(logic [34:0] root, real phase, int length = CORE_RESET_CYCLES);
+  // A pulse at the minimum length spans that many rising edges, and the chip's synchroniser can miss
+  // the first, which a simulator never does. Every second minimum pulse is one cycle shorter to give
+  // that case.
+  int core_minimum_pulses = 0;
+  int fabric_minimum_pulses = 0;
+
+  function automatic int minimum_pulse(int cycles, ref int count);
+    count++;
+    return (count % 2 == 0) ? cycles - 1 : cycles;
+  endfunction
+
+  // length 0 is the minimum
+  task automatic core_reset(logic [34:0] root, real phase, int length = 0);
+    if (length == 0) begin
+      length = minimum_pulse(CORE_RESET_CYCLES, core_minimum_pulses);
+    end
     #(phase);
     core_rst_n = 1'b0;
     core_first_seen = 1'b0;
@@ -715,7 +730,10 @@ module jodhpur_rtu_tb;
     core_release_cycle = core_cycle;
   endtask
 
-  task automatic fabric_reset(real phase, int length = FABRIC_RESET_CYCLES);
+  task automatic fabric_reset(real phase, int length = 0);
+    if (length == 0) begin
+      length = minimum_pulse(FABRIC_RESET_CYCLES, fabric_minimum_pulses);
+    end
     #(phase);
     fabric_rst_n = 1'b0;
     fabric_first_seen = 1'b0;
@@ -727,9 +745,11 @@ module jodhpur_rtu_tb;
   // both pins low for the longer of the two minimum lengths
   task automatic reset_both(logic [34:0] root, real phase);
     real length;
-    length = core_period * real'(CORE_RESET_CYCLES);
-    if (FABRIC_PERIOD * real'(FABRIC_RESET_CYCLES) > length) begin
-      length = FABRIC_PERIOD * real'(FABRIC_RESET_CYCLES);
+    real fabric_length;
+    length = core_period * real'(minimum_pulse(CORE_RESET_CYCLES, core_minimum_pulses));
+    fabric_length = FABRIC_PERIOD * real'(minimum_pulse(FABRIC_RESET_CYCLES, fabric_minimum_pulses));
+    if (fabric_length > length) begin
+      length = fabric_length;
     end
     #(phase);
     core_rst_n = 1'b0;
@@ -1319,7 +1339,7 @@ module jodhpur_rtu_tb;
       send_config(root, 1'b1);
       stream_rays(40, 100, 0, 0);
       cycles(random.range(5, 60));
-      fabric_reset(random.uniform(0.0, FABRIC_PERIOD), (round == 0) ? 24 : FABRIC_RESET_CYCLES);
+      fabric_reset(random.uniform(0.0, FABRIC_PERIOD), (round == 0) ? 24 : 0);
       stream_rays(40, 100, 0, 0);
       drain(hang_cycles);
     end
@@ -1345,7 +1365,7 @@ module jodhpur_rtu_tb;
       send_config(root, 1'b1);
       stream_rays(60, 100, 0, 0);
       cycles(random.range(5, 80));
-      core_reset(root, random.uniform(0.0, core_period), (round == 0) ? 24 : CORE_RESET_CYCLES);
+      core_reset(root, random.uniform(0.0, core_period), (round == 0) ? 24 : 0);
       stream_rays(40, 100, 0, 0);
       drain(hang_cycles);
     end
@@ -1719,6 +1739,35 @@ module jodhpur_rtu_tb;
     drain(hang_cycles);
     if (tracker.candidates.size() == 0 || !tracker.terminated) begin
       fail("the any_hit ray did not end on its update");
+    end
+
+    // any_hit rays in all 128 slots circle the ring with no update, so none may end before its own
+    group.delete();
+    for (int n = 0; n < 128; n++) begin
+      tag = 8'(take_tag());
+      void'(send_ray(ray_word(fp32_triple(0.0, 0.5, 0.5), fp32_triple(1.0, 1048576.0, 1048576.0), fp32_of(100.0), tag,
+                              1'b1, '0)));
+      wait_open(tag);
+      group.push_back(rays[tag]);
+    end
+    foreach (group[i]) begin
+      wait_records(group[i], 8);
+    end
+    foreach (group[i]) begin
+      if (group[i].finished) begin
+        fail($sformatf("an any_hit ray in slot %s ended with no update", slot_text(group[i].slot)));
+      end
+    end
+    foreach (group[i]) begin
+      if (!group[i].finished) begin
+        send_update(group[i], fp32_of(100.0), 1'b0);
+      end
+    end
+    drain(hang_cycles);
+    foreach (group[i]) begin
+      if (!group[i].terminated) begin
+        fail($sformatf("the any_hit ray in slot %s did not end on its update", slot_text(group[i].slot)));
+      end
     end
 
     t_max_limits();
