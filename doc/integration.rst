@@ -151,13 +151,15 @@ The Makefile builds every view from the repository and the installed tools.
      - layout, with the partition merged into the top
    * - LEF
      - top, partition
-     - abstract with pins, obstructions and the M9 supply pins of the top
+     - abstract with pins, obstructions and the M9 supply pins of the top,
+       written with the slow timing view
    * - Liberty
      - top, partition
      - timing model at the slow (SS, 0.63 V, 100 C), fast and typical corners,
-       one file per corner, each written in a session with that corner alone
-       and from the functional constraints without an input driving cell
-       (``make partition-views`` for the partition)
+       one file per corner, each written in a session with that corner alone,
+       from the functional constraints without an input driving cell and with
+       zero clock source latency (``make partition-views`` for the partition,
+       ``make top-views`` for the top, from its ECO stage with its SPEF)
    * - netlist
      - top, partition
      - Verilog after routing, with scan chains and clock gates
@@ -171,5 +173,7 @@ The Makefile builds every view from the repository and the installed tools.
      - top, partition
      - static drop maps from the virus run's power
 
-The SRAM views of the kit are typical only. Timing through the SRAMs carries a
+``make signoff`` builds every view above and shifts every scan chain of both
+levels at netlist level, the top's twenty with the partition's netlist inside
+it. The SRAM views of the kit are typical only. Timing through the SRAMs carries a
 10% derate, and figures that rest on those views are estimates.
