@@ -39,4 +39,20 @@ The script now reads the database with the view constraints alone. The top's fir
 
 So every partition view that the script has written carried the driving cell, and the top read its setup at the partitions' outputs too pessimistic and its hold there too optimistic. Flat timing read the paths from the partitions' outputs about 15 ps worse at FF than the views (run top-eco-3), which the top's block hold target of 20 ps covers; this may be the cause, but no routed level exists on this machine to measure it.
 
+Slew bound at the top's placement
+---------------------------------
+
+The same top placed a second time in another scratch build, with the design-wide 320 ps bound taken out of the interface constraints, and each placement timed at SS on placement estimates with the bound set (clock pins left out):
+
+==================================================  ======================  ======================
+placed top                                          with the bound          without it
+==================================================  ======================  ======================
+partition and SRAM data pins over 320 ps            4 (``scan_mode``)       583, worst 1,635 ps
+placed cells                                        40,361                  39,881
+global placement's end, weighted congestion         iteration 1135, 1.1219  iteration 967, 1.1427
+placed global route, 3 iterations: overflow, wire   58, 815,845 um          28, 811,874 um
+==================================================  ======================  ======================
+
+The bound lets the top's repair see the partitions' and SRAMs' pins at placement and costs 480 cells; the four pins left are ``scan_mode`` at the partitions, which the functional constraints hold constant and the global route stage's repair takes. The top's placer ends in its routability mode either way, unlike the partition's (run rebuild-2), and the overflow after three iterations is small in both, so the top keeps the bound in every stage. The placed routes were not run to the thirty iterations that took earlier placed tops to 0.
+
 Not run: either target on a routed database, and ``make signoff``.
