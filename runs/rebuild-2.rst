@@ -63,6 +63,19 @@ first global route overflow, wire                      0, 719,245 um           9
 global route stage, setup / hold at SS, hold at FF     +2.8 / +14.1, +3.8      not reached             -0.7 / +6.2, -0.4
 =====================================================  ======================  ======================  ======================
 
-The detailed route of try b was started with ``make signoff NUM_CORES=8 TOP_CORES=8 SIGNOFF_CORES=8`` on its build folder at 20:53.
+Detailed route
+--------------
 
-Not run: the drop, the scan enable's slew and the paths of the tree step on these databases; the detailed route of tries a and c.
+``make signoff NUM_CORES=8 TOP_CORES=8 SIGNOFF_CORES=8`` took try b's build folder up at its detailed route, beside a CI run on a clean clone (four threads) and bench and mutant runs (two and three jobs):
+
+.. code-block:: text
+
+   detailed route violations by iteration: 30455, 4187, 2937, 73, 7, 7, 1, 0       109.2 min, peak 32.8 GB
+   [INFO ANT-0002] Found 0 net violations.
+   eco before, slow: setup -10.6 ps (tns -125.2), hold 9.4 ps (tns 0.0)
+   eco before, fast: setup 185.2 ps (tns 0.0), hold -2.8 ps (tns -8.1)
+   eco before: 18 setup and 10 hold endpoints fail
+
+Timed on its own extraction at the start of the ECO stage's first round, the routed partition reads setup -10.6 ps at SS on 18 endpoints and hold -2.8 ps at FF on 10, against +15.0 ps and -4.0 ps on 33 in run rebuild-1; the setup paths were not read. The picture of this routed database is ``doc/images/rtu_partition_routed.png`` (0.2 um per pixel). The ECO stage's first round had begun when the session ended, which stops the run; its stage outputs up to the route stay in the build folder.
+
+Not run: the drop, the scan enable's slew, sign-off, and the paths of the tree step and of the routed setup misses on these databases; the detailed route of tries a and c.

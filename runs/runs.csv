@@ -50,5 +50,5 @@ partition-ir-2,rtu_partition,60a3f01,"two tries from synthesis to global route i
 partition-ir-3,rtu_partition,f50d6cd,"from synthesis to the global route stage in a scratch build: register file grid and fanout limit 64 only; first route and the route after the repair clean, no detailed route","+2.8 (global route stage; -106.2 at the tree step on estimates)",not recorded,"+14.1 / +3.8 (global route stage)",0 (first route and the route after the repair),not run,not recorded,not recorded,not recorded
 rebuild-2a,rtu_partition,973b95f,"from synthesis with the register file grid, fanout limit 64 and a design-wide slew bound of 320 ps, 10 threads; the first global route stopped (GRT-0116)",-123.2 (tree step),not recorded,-10.9 (tree step's own hold pass),"928 (955,186 um)",not run,12637.9,93881,56.2
 rebuild-2c,rtu_partition,973b95f,"as rebuild-2a at 8 threads with hold delay cells in the tree step's own pass (scratch build); the first global route stopped (GRT-0116)",not recorded,not recorded,not recorded,"260 (941,950 um)",not run,not recorded,not recorded,not recorded
-rebuild-2b,rtu_partition,d4541fb,"from synthesis with the register file grid and fanout limit 64, 8 threads, through the global route stage (first route and the route after the repair clean); detailed route started",-0.7 (global route stage),not recorded,+6.2 / -0.4 (global route stage),"0 (717,962 um)",not yet,12642.1,94034,56.2
+rebuild-2b,rtu_partition,d4541fb,"from synthesis with the register file grid and fanout limit 64, 8 threads, to a routed GDS (8 passes, 109.2 min, 0 antenna); first route and the route after the global route repair clean; the ECO stage started",-10.6 (routed and extracted),-125.2 (routed and extracted),+9.4 / -2.8 (routed and extracted),"0 (717,962 um)",0 router violations,12642.1,94034,56.2
 top-views-1,jodhpur_rtu,d18ae07,"scratch top placed on the placed partition's views of rebuild-2b: scan shift of the twenty chains and its fault case, the top's LEF and three Liberty views",not recorded,not recorded,not recorded,not run,not run,not recorded,not recorded,not recorded
