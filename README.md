@@ -63,7 +63,7 @@ Open, each listed in `signoff/pending` with its figure:
 - In the flow but not yet built: the cut of the nets that feed cut leaves (run top-cts-7), the block hold pass's choice of an earlier pin on the path, the top ECO round's 270 ps slew threshold and its split of any data net, the partition's second ECO round's 30 ps setup margin, the top's slew bound at the partitions' and SRAMs' pins (583 such pins over 320 ps on a scratch top's placement without it, 4 with it), and the top's views and scan shift of its twenty chains, both tried only on that scratch top (run top-views-1). No figure exists for the slew at the partitions' pins of the top's last hand-off set (run top-eco-6), since neither level bounded them then. The slew fix's split ran at full size once (run partition-eco-9, one net) and left another net over the limit after the route.
 - Every partition timing view written before commit d18ae07 carried the flow's input driving cell, `core_clk` included, which put about 145 ps at SS and 114 ps at FF on the clock-to-output arcs of the partition's tree database (run top-views-1). The top's figures at the partition pins in runs top-route-9 and top-eco-6 rest on such views, and the 15 ps by which flat timing read those paths worse at FF may come from it; it was not measured on a routed level.
 - The hold pass of `flow/common/block_hold.tcl` repeats the selection loop of `flow/common/hold_fix.tcl`, which was left as it is so that the partition's stage inputs keep their content.
-- `make ci` took 31 minutes on a clean clone of commit 9f76640 at four threads beside the partition's detailed route at eight, over the 20 minutes aimed at; synthesis and placement of the partition take most of it, and coverage at both levels now adds about three.
+- `make ci` took 25 minutes on a clean clone of commit ff6390d at four threads beside the partition's ECO round at eight (31 minutes on commit 9f76640 beside its detailed route), over the 20 minutes aimed at; synthesis and placement of the partition take most of it, and coverage at both levels now adds about three.
 
 ## Use
 
