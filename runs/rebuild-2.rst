@@ -76,6 +76,14 @@ Detailed route
    eco before, fast: setup 185.2 ps (tns 0.0), hold -2.8 ps (tns -8.1)
    eco before: 18 setup and 10 hold endpoints fail
 
-Timed on its own extraction at the start of the ECO stage's first round, the routed partition reads setup -10.6 ps at SS on 18 endpoints and hold -2.8 ps at FF on 10, against +15.0 ps and -4.0 ps on 33 in run rebuild-1; the setup paths were not read. The picture of this routed database is ``doc/images/rtu_partition_routed.png`` (0.2 um per pixel). The ECO stage's first round had begun when the session ended, which stops the run; its stage outputs up to the route stay in the build folder.
+Timed on its own extraction at the start of the ECO stage's first round, the routed partition reads setup -10.6 ps at SS on 18 endpoints and hold -2.8 ps at FF on 10, against +15.0 ps and -4.0 ps on 33 in run rebuild-1. Every setup miss ends at a ``u_control/node_count`` bit, and the worst starts at ``u_control/buffer_read_pointer[0]``, whose clock arrives 34.4 ps after the capturing flop's, through buffer trees of 44, 47 and 64 loads that the fanout limit built (OpenSTA on the routed database with its SPEF and the functional constraints, after the run):
 
-Not run: the drop, the scan enable's slew, sign-off, and the paths of the tree step and of the routed setup misses on these databases; the detailed route of tries a and c.
+.. code-block:: text
+
+   u_control/buffer_read_pointer[0]$_SDFFE_PN0P_/CLK  326.5 ps      capture CLK 292.1 ps
+   u_control/place14414/Y (BUFx5)   44 loads   503.3
+   u_control/place12742/Y (BUFx5)   47 loads   740.7
+   u_control/place12740/Y (BUFx6f)  64 loads   825.5
+   u_control/node_count[85]$_SDFFE_PP0P_/D    1380.1   required 1369.5   slack -10.6 The picture of this routed database is ``doc/images/rtu_partition_routed.png`` (0.2 um per pixel). The ECO stage's first round had begun when the session ended, which stops the run; its stage outputs up to the route stay in the build folder.
+
+Not run: the drop, the scan enable's slew, sign-off, and the paths of the tree step on these databases; the detailed route of tries a and c.
