@@ -34,7 +34,8 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 
 # the partitions are hard macros here, known only by their abstract and timing views, from the routed
-# partition after the second round of its ECO stage
+# partition after the second round of its ECO stage; the stages before the ECO stage are given the tree
+# step's views (top.mk)
 PARTITION_LEF ?= $(PROJECT_ROOT)/build/flow/results/asap7/rtu_partition/eco2/rtu_partition.lef
 PARTITION_SLOW_LIB ?= $(PROJECT_ROOT)/build/flow/results/asap7/rtu_partition/eco2/rtu_partition_slow.lib
 PARTITION_FAST_LIB ?= $(PROJECT_ROOT)/build/flow/results/asap7/rtu_partition/eco2/rtu_partition_fast.lib

@@ -19,16 +19,25 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   $(if $(PARTITION_FAST_LIB),PARTITION_FAST_LIB=$(PARTITION_FAST_LIB)) \
   $(if $(PARTITION_TYPICAL_LIB),PARTITION_TYPICAL_LIB=$(PARTITION_TYPICAL_LIB))
 
+# The stages up to the route take the partition's views from its tree step (make partition-abstract) and its
+# GDS before the ECO stage, so that the top runs beside the partition's route and ECO rounds. The pins and the
+# blocked layers (M1 to M6) are the same in both abstracts. The top's ECO stage, views and sign-off take the
+# hand-off views, and the ECO stage's hold repair sees the routed partition's clock-to-output.
+PARTITION_BASE = $(BUILD)/results/asap7/rtu_partition/base
+TOP_BASE_ORFS = $(TOP_ORFS) PARTITION_LEF=$(PARTITION_BASE)/rtu_partition.lef \
+  PARTITION_SLOW_LIB=$(PARTITION_BASE)/rtu_partition_slow.lib PARTITION_FAST_LIB=$(PARTITION_BASE)/rtu_partition_fast.lib \
+  PARTITION_TYPICAL_LIB=$(PARTITION_BASE)/rtu_partition_typical.lib PARTITION_GDS=$(PARTITION_BASE)/6_final.gds
+
 .PHONY: top-synth top-floorplan top-place top-image top-groute-placed top-groute top-cts top-route top-final top-sources
 
 top-synth:
-	$(TOP_ORFS) synth
+	$(TOP_BASE_ORFS) synth
 
 top-floorplan:
-	$(TOP_ORFS) floorplan
+	$(TOP_BASE_ORFS) floorplan
 
 top-place:
-	$(TOP_ORFS) place
+	$(TOP_BASE_ORFS) place
 
 top-image:
 	IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_FILE=$(TOP_REPORTS)/placed.png IMAGE_RESOLUTION=0.5 \
@@ -39,22 +48,22 @@ PLACED_ROUTE_ITERATIONS = 3
 
 top-groute-placed:
 	rm -f $(TOP_REPORTS)/congestion_placed.png
-	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/jodhpur_rtu/route_placed.tcl \
+	QT_QPA_PLATFORM=offscreen $(TOP_BASE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/jodhpur_rtu/route_placed.tcl \
 	  RUN_LOG_NAME_STEM=5_0_grt_placed PLACED_ROUTE_ITERATIONS=$(PLACED_ROUTE_ITERATIONS)
 	grep -h -A14 "Final congestion report" $(TOP_LOGS)/5_0_grt_placed.log
 	ls $(TOP_REPORTS)/congestion_placed.png
 
 top-cts:
-	$(TOP_ORFS) cts
+	$(TOP_BASE_ORFS) cts
 
 top-route:
-	$(TOP_ORFS) route
+	$(TOP_BASE_ORFS) route
 
 top-final:
-	$(TOP_ORFS) finish
+	$(TOP_BASE_ORFS) finish
 
 top-groute:
-	$(TOP_ORFS) grt
+	$(TOP_BASE_ORFS) grt
 	grep -h -A14 "Final congestion report" $(TOP_LOGS)/5_1_grt.log
 	ls $(TOP_REPORTS)/congestion.png
 
@@ -108,16 +117,17 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_SOURCE) $(TOP_ECO_SPEF) $(TOP_ECO_DEPE
 	test -s $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_ECO_SOURCE) $(TOP_ECO_SPEF) &:
+	$(MAKE) partition-abstract partition-final
 	$(MAKE) top-final
 
 # hand-off views of the top from its ECO stage, as the partition's
-TOP_VIEWS = $(call WRITE_VIEWS,$(TOP_ORFS) $(2),jodhpur_rtu,$(1),$(3),$(CURDIR)/constraints/jodhpur_rtu/views.sdc)
+TOP_VIEWS = $(call WRITE_VIEWS,$(2),jodhpur_rtu,$(1),$(3),$(CURDIR)/constraints/jodhpur_rtu/views.sdc)
 
 .PHONY: top-views top-views-placed
 
 top-views: top-eco
-	$(call TOP_VIEWS,6_final,FLOW_VARIANT=eco,$(TOP_ECO_RESULTS))
+	$(call TOP_VIEWS,6_final,$(TOP_ORFS) FLOW_VARIANT=eco,$(TOP_ECO_RESULTS))
 
 # the placed top on placement parasitics, to try the views before the route
 top-views-placed: top-place
-	$(call TOP_VIEWS,3_place,,$(TOP_RESULTS))
+	$(call TOP_VIEWS,3_place,$(TOP_BASE_ORFS),$(TOP_RESULTS))
