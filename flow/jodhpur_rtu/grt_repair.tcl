@@ -9,9 +9,7 @@ source $::env(COMMON_FLOW)/hold_fix.tcl
 # the global route's parasitics, so for its call that estimate is left out.
 # Setup is repaired with scan_en held at 0, as sign-off's functional mode holds it: in the partition its
 # free fan-out read -24 ps into register file enables, a path no sign-off mode has (run partition-route-3).
-# Reading the constraints again also measures the port budgets' mean clock arrival on the global route.
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC_FILE)
+# The port budgets keep the tree step's reference registers (flow/rtu_partition/grt_repair.tcl).
 set_case_analysis 0 [get_ports scan_en]
 log_cmd global_route -start_incremental
 repair_timing_helper -setup

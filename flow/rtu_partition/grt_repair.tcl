@@ -15,13 +15,12 @@ source $::env(COMMON_FLOW)/hold_fix.tcl
 
 # Setup is repaired in the functional mode, with scan_en held at 0 as sign-off holds it. Left free, it
 # reads -24 ps at SS from scan_en into the register files' read enables (run partition-route-3), a path
-# that no sign-off mode has. The constraints are read again: the port budgets count from the registers'
-# mean clock arrival, which is then measured on the global route, as sign-off measures it on the
-# extraction.
+# that no sign-off mode has. The constraints are not read again: the port budgets keep the reference
+# register that the tree step chose, whose arrival the global route's parasitics move. Read again, they
+# chose another register, and OpenSTA keeps the replaced input delays under the old one's pin after
+# freeing them (the top's stage crashed in repair_timing on that, run rebuild-3).
 # Slew is repaired with scan_en free: held at 0, its tree carries no transition, and run partition-route-3
 # left 82 scan enable pins at up to 0.383 ns against 0.32 at SS.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 estimate_parasitics -global_routing
 log_cmd global_route -start_incremental
 repair_design_helper
