@@ -58,9 +58,16 @@ PARTITION_VIEWS = $(call WRITE_VIEWS,$(PARTITION_FLOW) $(2),rtu_partition,$(1),$
 partition-views: partition-eco-2
 	$(call PARTITION_VIEWS,6_final,FLOW_VARIANT=eco2,$(PARTITION_FINAL))
 
-# views for the top, one corner a session: with both loaded, the fast view takes the slow clock-to-output
-partition-abstract: partition-cts
+# views for the top's stages up to its route, one corner a session: with both loaded, the fast view takes
+# the slow clock-to-output; the top's route (flow/jodhpur_rtu/top.mk) is rebuilt when they change
+PARTITION_ABSTRACT := $(PARTITION_RESULTS)/rtu_partition.lef
+partition-abstract: $(PARTITION_ABSTRACT)
+
+$(PARTITION_ABSTRACT): $(PARTITION_RESULTS)/4_cts.odb $(CURDIR)/scripts/write_views.tcl $(CURDIR)/constraints/rtu_partition/views.sdc
 	$(call PARTITION_VIEWS,4_cts,,$(PARTITION_RESULTS))
+
+$(PARTITION_RESULTS)/4_cts.odb:
+	$(MAKE) partition-cts
 
 partition-image: partition-place
 	IMAGE_ODB=$(PARTITION_RESULTS)/3_4_place_resized.odb IMAGE_FILE=$(PARTITION_REPORTS)/placed.png \

@@ -37,7 +37,38 @@ if {![regexp {^[123]_} $stem]} {
 # the model counts source latency, which belongs to the parent
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $view_corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+# Each occupied layer is blocked over the whole die. The bloat covers only the shapes' extent, which
+# before the route ends at the core, while the routed partition has wires in the margin between core and
+# die on M2 to M6 (run rebuild-3), where a parent would route too.
+proc block_whole_die {lef} {
+  set in [open $lef]
+  set text [read $in]
+  close $in
+  if {![regexp {\n  SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height]} {
+    error "views: no SIZE in $lef"
+  }
+  set out {}
+  set obs 0
+  set blocked 0
+  foreach line [split $text \n] {
+    if {$line eq "  OBS"} { set obs 1 }
+    if {$obs && $line eq "  END"} { set obs 0 }
+    if {$obs && [regexp {^(\s*)RECT } $line -> indent]} {
+      set line "${indent}RECT  0 0 $width $height ;"
+      incr blocked
+    }
+    lappend out $line
+  }
+  if {$blocked == 0} {
+    error "views: no obstruction in $lef"
+  }
+  set file [open $lef w]
+  puts -nonewline $file [join $out \n]
+  close $file
+  utl::report "views: $blocked obstructions over the whole die, $width x $height um"
+}
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  block_whole_die $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }
 utl::report "views: $view_corner corner of $stem in [expr {[clock seconds] - $start}] s"

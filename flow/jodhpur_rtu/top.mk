@@ -116,8 +116,8 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_SOURCE) $(TOP_ECO_SPEF) $(TOP_ECO_DEPE
 	test -s $(TOP_ECO_RESULTS)/6_final.spef
 	test -s $(TOP_ECO_RESULTS)/6_final.gds
 
-$(TOP_ECO_SOURCE) $(TOP_ECO_SPEF) &:
-	$(MAKE) partition-abstract partition-final
+$(TOP_ECO_SOURCE) $(TOP_ECO_SPEF) &: $(PARTITION_ABSTRACT)
+	$(MAKE) partition-final
 	$(MAKE) top-final
 
 # hand-off views of the top from its ECO stage, as the partition's
