@@ -151,8 +151,9 @@ The Makefile builds every view from the repository and the installed tools.
      - layout, with the partition merged into the top
    * - LEF
      - top, partition
-     - abstract with pins, obstructions and the M9 supply pins of the top,
-       written with the slow timing view
+     - abstract with pins, the M9 supply pins of the top, and each layer that
+       the level uses blocked over its whole die, margin between core and die
+       included, written with the slow timing view
    * - Liberty
      - top, partition
      - timing model at the slow (SS, 0.63 V, 100 C), fast and typical corners,

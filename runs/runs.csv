@@ -52,3 +52,5 @@ rebuild-2a,rtu_partition,973b95f,"from synthesis with the register file grid, fa
 rebuild-2c,rtu_partition,973b95f,"as rebuild-2a at 8 threads with hold delay cells in the tree step's own pass (scratch build); the first global route stopped (GRT-0116)",not recorded,not recorded,not recorded,"260 (941,950 um)",not run,not recorded,not recorded,not recorded
 rebuild-2b,rtu_partition,d4541fb,"from synthesis with the register file grid and fanout limit 64, 8 threads, to a routed GDS (8 passes, 109.2 min, 0 antenna); first route and the route after the global route repair clean; the ECO stage started",-10.6 (routed and extracted),-125.2 (routed and extracted),+9.4 / -2.8 (routed and extracted),"0 (717,962 um)",0 router violations,12642.1,94034,56.2
 top-views-1,jodhpur_rtu,d18ae07,"scratch top placed on the placed partition's views of rebuild-2b: scan shift of the twenty chains and its fault case, the top's LEF and three Liberty views",not recorded,not recorded,not recorded,not run,not run,not recorded,not recorded,not recorded
+rebuild-3p,rtu_partition,3498a85,"from synthesis, 8 threads, to a routed GDS (8 passes, 127.7 min, 32.5 GB, 0 antenna), every printed figure as in rebuild-2b; tree step views for the top; no ECO stage",-10.6 (routed and extracted; sign-off),-125.2 (sign-off: 0.1252 ns in all),"-2.8 at FF (routed and extracted; sign-off)","0 (717,962 um)",0 router violations,12642.1,94034,56.2
+rebuild-3t,jodhpur_rtu,917032e,"from synthesis beside the partition on its tree step views (6 threads to the global route stage, 8 for the route), on the abstract that left the partitions' margins open; the first global route stage crashed in repair_timing (freed input delays) and passed when run again; no ECO stage",+2.5 (global route stage),not recorded,"+16.0 / +3.5 (global route stage)",0 (first route and after the repair),"route stopped in its fourth pass (4,587 after the third)",6271.7,40193,81.1

@@ -10,7 +10,7 @@ The picture is the top after placement (run top-place-5), drawn by `scripts/layo
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each. Bench, coverage and mutant figures are from `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels on commit 06677b2's RTL and bench; the top's bench, coverage and mutants gave the same figures again on commit afb80d3's bench (`runs/excerpts/top_mutants_afb80d3.txt`) and on commit a580619's, where both levels' bench and coverage pass and the partition's draw keeps the same eight survivors, and the partition's whole sign-off of run partition-eco-9 passed its bench, coverage and mutants again. The partition's routed figures come from one whole `signoff run signoff/rtu_partition.toml -j 6 --record` (on commit f14cf68) on the second round of its ECO stage as rebuilt on this machine, run partition-eco-9 (variant `eco2`, flow of commit d7e6fe6, the hand-off set), whose figures `runs/signoff.csv` holds; it ends SIGNOFF OPEN with size, ir, slack and electrical open and 23 groups passing (result lines in `runs/excerpts/signoff_rtu_partition_eco9.txt`). The top was rebuilt from synthesis on that hand-off set to a routed GDS (run top-route-9, variant `base`, flow of commit 90e76c7), and its ECO stage's round, with a whole route from the guides, made the top's hand-off set (run top-eco-6, variant `eco`, flow of commit 60a3f01). Then `make signoff SIGNOFF_CORES=8` on that build folder, where every stage was up to date, wrote the partition's views again and ran the whole sign-off of both levels: the partition's gave the figures of run partition-eco-9 again (SIGNOFF OPEN, 24 groups passing; `runs/excerpts/signoff_rtu_partition_top_eco_6.txt`), and the top's ended SIGNOFF FAIL on its gate-level runs and its record, open on ir, slack, clocks, electrical and levels, with 23 groups passing (`runs/excerpts/signoff_jodhpur_rtu_top_eco_6.txt`). The target stopped there, so the scan shift and the own checks were run by hand with its arguments (`runs/excerpts/checks_top_eco_6.txt`); the target now runs them whatever the sign-off gives. The top's figures in `runs/signoff.csv` were renewed from this build with `--record`. The gate-level runs failed on a check of the bench that a random start of the reset registers can arm too early; with that check corrected in the ray control's RTL (a change of the bench's checks only), the top's gate-level runs of the same netlist pass, 24 of 24. The IR studies of runs partition-ir-1 and top-ir-1 are the project's own analyses, not sign-off's. The machine was then replaced again with an empty build folder, so the databases of runs partition-eco-9 and top-eco-6 are gone and their figures stand in the run records; the partition is being rebuilt from synthesis on the flow of this commit (run rebuild-2). Nothing is signed off.
+Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each. Bench, coverage and mutant figures are from `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels on commit 06677b2's RTL and bench; the top's bench, coverage and mutants gave the same figures again on commit afb80d3's bench (`runs/excerpts/top_mutants_afb80d3.txt`) and on commit a580619's, where both levels' bench and coverage pass and the partition's draw keeps the same eight survivors, and the partition's whole sign-off of run partition-eco-9 passed its bench, coverage and mutants again. The partition's routed figures come from one whole `signoff run signoff/rtu_partition.toml -j 6 --record` (on commit f14cf68) on the second round of its ECO stage as rebuilt on this machine, run partition-eco-9 (variant `eco2`, flow of commit d7e6fe6, the hand-off set), whose figures `runs/signoff.csv` holds; it ends SIGNOFF OPEN with size, ir, slack and electrical open and 23 groups passing (result lines in `runs/excerpts/signoff_rtu_partition_eco9.txt`). The top was rebuilt from synthesis on that hand-off set to a routed GDS (run top-route-9, variant `base`, flow of commit 90e76c7), and its ECO stage's round, with a whole route from the guides, made the top's hand-off set (run top-eco-6, variant `eco`, flow of commit 60a3f01). Then `make signoff SIGNOFF_CORES=8` on that build folder, where every stage was up to date, wrote the partition's views again and ran the whole sign-off of both levels: the partition's gave the figures of run partition-eco-9 again (SIGNOFF OPEN, 24 groups passing; `runs/excerpts/signoff_rtu_partition_top_eco_6.txt`), and the top's ended SIGNOFF FAIL on its gate-level runs and its record, open on ir, slack, clocks, electrical and levels, with 23 groups passing (`runs/excerpts/signoff_jodhpur_rtu_top_eco_6.txt`). The target stopped there, so the scan shift and the own checks were run by hand with its arguments (`runs/excerpts/checks_top_eco_6.txt`); the target now runs them whatever the sign-off gives. The top's figures in `runs/signoff.csv` were renewed from this build with `--record`. The gate-level runs failed on a check of the bench that a random start of the reset registers can arm too early; with that check corrected in the ray control's RTL (a change of the bench's checks only), the top's gate-level runs of the same netlist pass, 24 of 24. The IR studies of runs partition-ir-1 and top-ir-1 are the project's own analyses, not sign-off's. The machine was then replaced again with an empty build folder, twice, so the databases of runs partition-eco-9 and top-eco-6 are gone and their figures stand in the run records; both levels are being rebuilt from synthesis (runs rebuild-2 and rebuild-3). Nothing is signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -32,7 +32,7 @@ Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) wi
 | top outline and channels | channels at most 12 um, strip about 70 um | 398.1 x 376.4 um, channels 10.0 um, strip 96.1 um (raised for routing, see the specification) | top-place-5, `make check-top-floorplan` |
 | macros | 44, in mirrored pairs | 44 (36 in the partitions, 8 at the top), pairs mirrored, pins facing the crossbar | `make check-top-floorplan` on top-place-8 |
 | top global route | no overflow | placed floorplan 0 after 30 rip-up iterations; after the tree with the bank row spread 0, and 0 again after the repair at global route (top-route-7); on the old bank row the route after the repair overflowed (top-route-6); rebuilt with the new tree, 0 before and after the repair (top-route-8), and again on the hand-off views (top-route-9) | top-place-5, top-route-7, top-route-6, top-route-8, top-route-9 |
-| scan | four chains per partition, four at the top (three core, one fabric) | partition 4 chains of 3,223 to 3,224 flops, shifted at netlist level; top 2,574, 2,574 and 2,575 on core_clk and 2,132 on fabric_clk; all twenty chains of a placed top shifted with the partition's netlist inside it, and its fault case fails on the two chains it ties (a scratch top, not the hand-off set) | partition-place-2 (`make scan-shift`), top-views-1 (`make scan-shift-top`) |
+| scan | four chains per partition, four at the top (three core, one fabric) | partition 4 chains of 3,223 to 3,224 flops, shifted at netlist level; top 2,574, 2,574 and 2,575 on core_clk and 2,132 on fabric_clk; all twenty chains of the top after its global route stage shifted with the routed partition's netlist inside it, and its fault case fails on the two chains it ties (run rebuild-3, not the hand-off set; the same on a placed scratch top, run top-views-1) | partition-place-2 (`make scan-shift`), rebuild-3 and top-views-1 (`make scan-shift-top`) |
 | protocol models | no error | fill protocol, lookup pipeline and reset handshake models pass, each planted fault caught | `make model` |
 | four-state run | no control output unknown after reset | 0 unknowns in 1,252 core and 1,112 fabric samples, as written and in mux form | `make xcheck` |
 | static IR drop at 1.25 times virus power | 3% shared: 0.4% partition, 2.0% top at the virus run's own power | partition 1.17% on VDD and 1.06% on VSS at the virus run's power, at the ray store register files (partition-eco-9, the same figures since partition-eco-7); top 2.54% on VDD and 2.96% on VSS at the partitions' supply pins, each copy counted at its own run's 93.62 mW, before and after the ECO stage (top-route-9, top-eco-6); sum at 1.25 times 4.63% on VDD and 5.02% on VSS against 3% (`make ir-sum` on top-eco-6 and partition-eco-9). The command adds the locked SRAM power to the power that the kit's Liberty gives each memory, where the requirements give the SRAM power for IR as those figures alone; with the requirement's figures the project's own analyses read 0.58% in the partition (a BUFx24 clock buffer; 0.12% at the register files) and 1.32% on VDD and 1.56% on VSS at the top. Earlier top figures: 2.27% and 2.46% with the partitions counted at 0 W (top-route-8), 3.73% and 4.04% with the old M8/M9 straps (top-eco-3) | partition-eco-9 (sign-off), top-eco-6 (sign-off), top-route-9 (sign-off), partition-ir-1, top-ir-1, top-route-8 (sign-off), top-eco-3 (sign-off) |
@@ -44,12 +44,12 @@ Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) wi
 
 The RTL is frozen at commit 6811a50 (see the specification, section RTL freeze): from there on, a change to `rtl/` names in its commit the report, review finding or failing test that calls for it. Two changes have followed: commit fb46d3e, which arms the ray control's bench checks on two low reset edges in a row, for the top's failing gate-level runs, and commit 8a53fa3, which corrects the comment over the node cache's request queues and changes no logic.
 
-Closed: the specification, interface and design review documents; the full RTL at its planned structure (LANES = 4); the reference model and the exact double-precision traversal; the testbench, every run passing at both levels, with full line coverage and both levels' mutation bars met; the three protocol models; constraints for both levels and both modes; both levels placed within the stage's slack target; the scan chains of both levels, each chain end through a port buffer; the four-state run; the project's own checks, each with its fault case; the hand-off view writer for both levels, read with the view constraints alone, and `make signoff` with the scan shift of both levels; coverage in CI at both levels; the slew bound at the partitions' and SRAMs' pins in the top's constraints and at the register files' pins in the partition's functional sign-off; the partition rebuilt from its sources and routed with its repair at global route (0 router and antenna violations), the ECO stage on it with a whole route from the guides (0 router violations) and the tree step's clock gate balance, which closes the port register skew, its hand-off views, and one whole sign-off run on the result with its figures recorded, in which clocks, equivalence, the RTL and gate-level checks, the bench on the netlist, power, LVS, routing, placement, grid, structure, parasitics, corners, crossings, macros, constraints and coverage pass. The top routed, extracted and streamed to GDS on the partition's views, and its ECO stage routed clean with a whole route from the guides, with one whole sign-off run on each; flat timing and the two-level IR sum run on both routed levels. On this machine: the partition rebuilt through its second ECO round with hold met at every corner and sign-off routing, LVS and DRC passing (run partition-eco-9); the top rebuilt from synthesis on the partition's hand-off views to a clean first route with setup met at every corner and sign-off's clock slew passing (run top-route-9), and its ECO stage's round routed clean with a whole route, the hand-off set, with sign-off's routing, LVS and DRC passing on it; one `make signoff` on the kept build folder ran the whole sign-off of both levels on their hand-off sets (run top-eco-6).
+Closed: the specification, interface and design review documents; the full RTL at its planned structure (LANES = 4); the reference model and the exact double-precision traversal; the testbench, every run passing at both levels, with full line coverage and both levels' mutation bars met; the three protocol models; constraints for both levels and both modes; both levels placed within the stage's slack target; the scan chains of both levels, each chain end through a port buffer; the four-state run; the project's own checks, each with its fault case; the hand-off view writer for both levels, read with the view constraints alone and blocking each used layer over the whole die, and `make signoff` with the scan shift of both levels; coverage in CI at both levels; the slew bound at the partitions' and SRAMs' pins in the top's constraints and at the register files' pins in the partition's functional sign-off; the partition rebuilt from its sources and routed with its repair at global route (0 router and antenna violations), the ECO stage on it with a whole route from the guides (0 router violations) and the tree step's clock gate balance, which closes the port register skew, its hand-off views, and one whole sign-off run on the result with its figures recorded, in which clocks, equivalence, the RTL and gate-level checks, the bench on the netlist, power, LVS, routing, placement, grid, structure, parasitics, corners, crossings, macros, constraints and coverage pass. The top routed, extracted and streamed to GDS on the partition's views, and its ECO stage routed clean with a whole route from the guides, with one whole sign-off run on each; flat timing and the two-level IR sum run on both routed levels. On an earlier machine: the partition rebuilt through its second ECO round with hold met at every corner and sign-off routing, LVS and DRC passing (run partition-eco-9); the top rebuilt from synthesis on the partition's hand-off views to a clean first route with setup met at every corner and sign-off's clock slew passing (run top-route-9), and its ECO stage's round routed clean with a whole route, the hand-off set, with sign-off's routing, LVS and DRC passing on it; one `make signoff` on the kept build folder ran the whole sign-off of both levels on their hand-off sets (run top-eco-6).
 
 Open, each listed in `signoff/pending` with its figure:
 
 - Partition timing after the second round of the ECO stage, rebuilt on this machine (run partition-eco-9, the hand-off set): hold met at every corner; setup -24.6 ps at SS on 35 endpoints, the write mask pins of the ray store register files in the south-west corner behind long nets from ray control and a chain of four buffers, against the files' early clock. The round's repair met setup at +5.3 ps on estimates of the changed nets, and its whole route from the guides moved every net and took 30 ps, as the first round's did (run rebuild-1). On the machine before this one the same round (run partition-eco-8) met setup and left hold -3.1 ps at FF, from its clock gate balance, which the round now leaves out.
-- Partition slew: 38 scan enable pins up to 0.338 ns against 0.32 at SS, 48 up to 0.362 ns at FF (run partition-eco-9), on one net that a BUFx24, the kit's largest buffer, drives to 110 loads. The round's slew fix split another such net and sized two drivers; this one read under its 290 ps threshold before the whole route. The constraints set no fanout limit, so the placement repair builds no tree under the scan enable.
+- Partition slew: sign-off's electrical items pass on the partition rebuilt with the fanout limit and routed before its ECO stage, with the register files' pins bounded at 320 ps (run rebuild-3), so its pending row is removed; the hand-off set after the ECO rounds is not yet built. The last hand-off set (run partition-eco-9) had 38 scan enable pins up to 0.338 ns at SS on one net that a BUFx24 drove to 110 loads, with no fanout limit in the constraints.
 - Partition IR drop: 1.17% on VDD against its 0.4% share, at the ray store register files, each of which the command counts at 5.6 mW (see the IR bullet below). The drop lies below the M6 pins, in the files' 0.12 um M5 straps and their two single V4 cuts at each M4 rail (run partition-ir-1). A grid with M5 and M6 at a 2.7 um pitch and the files' straps at 1.2 um had no overflow at the first global route, but the route of the nets repaired at global route stopped on congestion (GRT-0232) at a 10 ps hold target (run partition-route-4) and at 5 ps (run partition-route-5), so the grid is back as routed. The register file grid of run partition-ir-1 with core strap pairs in the files' clock pin channels and a fanout limit routed clean at first, but the route after the global route's repair stopped on congestion in the pin corner that two channel pairs cross, and centring the register file leaf buffers under strap pairs left 3.04 mV at other clock buffers (run partition-ir-2).
 - The partition is 3.3 times the planned 26,000 cells and over the locked 78,000-cell synthesis bar; the top's own logic is about twice its estimate.
 - The top's hand-off set, its ECO stage's round on the rebuilt top (run top-eco-6): setup met at every corner (+11.5 ps at SS); sign-off SIGNOFF FAIL, open on hold (-5.1 ps at TT on 3 endpoints, -14.3 ps at FF on 4, worst `u_partition_2/node_req_valid` to `u_node_cache.store_count[2][2]`, whose D pin's 36.5 ps of setup slack is under the hold passes' 60 ps reserve), slew (2 pins, 0.330 ns, BUFx2 cells into partition pins that read under the round's threshold before its whole route), port register skew (63.9 ps against 55.6 at SS, 14 of 698, the leaf cut's copies on a parent net), IR drop (2.54% / 2.96%) and levels, and failed on its gate-level runs (a bench check armed too early from one random start, answered by commit fb46d3e; 24 of 24 pass on the same netlist since) and on its record (renewed from this build). The flow now has a fix for each of hold, slew and port register skew, each judged at global route or on the routed database, none yet built (runs top-cts-7, top-eco-6).
@@ -59,11 +59,13 @@ Open, each listed in `signoff/pending` with its figure:
 - Flat timing across the hierarchy on the top's hand-off set and the partition's (runs top-eco-6, partition-eco-9): setup -28.2 ps at SS (TNS -2,155.0 ps) inside partition 1, the ray store write mask, as the partition's own sign-off finds, met at FF (+292.3 ps) and TT (+205.3 ps); hold -14.1 ps at SS, -28.3 ps at FF and -23.6 ps at TT, worst `u_partition_2/u_control/node_req_valid` to `u_node_cache.store_count[2][2]`, which sign-off reads at -14.3 ps at FF on the partition's timing view. Port budgets count from the top's own registers, as sign-off's do.
 - Surviving mutants: the partition's draw keeps 14, 18, 24 and 27 in all modules and 99, 101, 103 and 109 in control; `make mutant-proofs` proves 14 equivalent and 99, 101, 103 and 109 equivalent in the functional mode from zero registers with node words answering open requests (the specification, section Mutants answered by proof), and 27 only delays an update within the interface's bound. The top's draw keeps the stack pointer's reset value (`make equivalence`) and one clock gate reset term, survivor 95, the change of the partition's survivor 99 in partition 2: a core reset with every slot busy, after which a ray takes slot 24 (the `reset` run), gives the same port trace with and without it, because the registers behind that gate are written before they are read (the specification, section Mutants of the top's draw).
 - The bench reaches odd clock ratios only through `+period_ns` on the core clock; a reset of one domain inside the other's handshake at such ratios is covered by the reset handshake model, not by a bench run.
-- Rebuild: the machine was replaced twice with an empty build folder, and the databases, views and reports of runs rebuild-1, partition-eco-9, top-route-9 and top-eco-6 are gone; their figures stand in the run records. On this machine (15 cores, 47 GB) the partition was rebuilt from synthesis with the register file grid and the fanout limit, and its global route stage was clean before and after its repair, with setup -0.7 ps at SS on 5 endpoints and hold -0.4 ps at FF on 1 (run rebuild-2). A design-wide slew bound in the partition's flow constraints had left the placer congested and the first global route with 928 overflow, so that bound stands only in the partition's functional sign-off and ECO rounds. `make signoff NUM_CORES=8 TOP_CORES=8 SIGNOFF_CORES=8` took that build up at its detailed route, which ended at 0 violations after eight passes (109 minutes, 32.8 GB) with 0 antenna violations; on its own extraction the routed partition reads setup -10.6 ps at SS on 18 endpoints and hold -2.8 ps at FF on 10, before its ECO stage. The partition's two ECO rounds, its views and sign-off, and the top from synthesis follow in later sessions, about nine hours of flow at these thread counts.
-- In the flow but not yet built: the cut of the nets that feed cut leaves (run top-cts-7), the block hold pass's choice of an earlier pin on the path, the top ECO round's 270 ps slew threshold and its split of any data net, the partition's second ECO round's 30 ps setup margin, the top's slew bound at the partitions' and SRAMs' pins (583 such pins over 320 ps on a scratch top's placement without it, 4 with it), and the top's views and scan shift of its twenty chains, both tried only on that scratch top (run top-views-1). No figure exists for the slew at the partitions' pins of the top's last hand-off set (run top-eco-6), since neither level bounded them then. The slew fix's split ran at full size once (run partition-eco-9, one net) and left another net over the limit after the route.
+- Rebuild: the machine was replaced three times with an empty build folder, and the databases, views and reports of runs rebuild-1, rebuild-2, partition-eco-9, top-route-9 and top-eco-6 are gone; their figures stand in the run records. On a machine of 15 cores and 47 GB the partition was rebuilt from synthesis with the register file grid and the fanout limit, and its global route stage was clean before and after its repair, with setup -0.7 ps at SS on 5 endpoints and hold -0.4 ps at FF on 1 (run rebuild-2). A design-wide slew bound in the partition's flow constraints had left the placer congested and the first global route with 928 overflow, so that bound stands only in the partition's functional sign-off and ECO rounds. `make signoff NUM_CORES=8 TOP_CORES=8 SIGNOFF_CORES=8` took that build up at its detailed route, which ended at 0 violations after eight passes (109 minutes, 32.8 GB) with 0 antenna violations; on its own extraction the routed partition reads setup -10.6 ps at SS on 18 endpoints and hold -2.8 ps at FF on 10, before its ECO stage. On the next machine the same flow gave the same figures at every stage, and the top was built from synthesis beside the partition on the partition's tree step views to a clean global route stage with setup and hold met at both corners, whose route began after the partition's and was stopped by the session's end in its fourth pass (run rebuild-3, commit 917032e). Sign-off's slack, electrical, clocks, routing, parasitics and corners groups on the routed partition before its ECO stage: setup -10.6 ps at SS on 18 endpoints, hold -2.8 ps at FF on 9, and the rest passing (`runs/excerpts/signoff_rtu_partition_rebuild3_base.txt`). The partition's two ECO rounds, its views and sign-off, the top's route on the whole-die abstract, its ECO stage and sign-off follow, about ten hours of flow at these thread counts, of which the four detailed routes of about two hours each cannot run side by side on this machine's memory.
+- The top's stages up to its route now take the partition's views from its tree step, so that the top runs beside the partition's route and ECO rounds; the top's ECO stage, views and sign-off take the hand-off views, and its hold repair there sees the routed partition's clock-to-output. The tree step's abstract left the margin between the partition's core and die open on M1 to M6, where the routed partition has wires on M2 to M6 (run rebuild-3), so every view now blocks each occupied layer over the whole die, and the top is built again when the tree step's views change. The top of run rebuild-3 stands on the old abstract and is not a hand-off candidate.
+- The repair at global route of both levels read the constraints again, which chose other reference registers for the port budgets and left OpenSTA reading freed input delays; the top's stage crashed on it once (run rebuild-3). The stage now keeps the tree step's reference registers. The partition's routed build of run rebuild-3 ran with the second reading, and the partition's stage has not run without it.
+- In the flow but not yet built: the cut of the nets that feed cut leaves (run top-cts-7), the block hold pass's choice of an earlier pin on the path, the top ECO round's 270 ps slew threshold and its split of any data net, the partition's second ECO round's 30 ps setup margin, the top's slew bound at the partitions' and SRAMs' pins (583 such pins over 320 ps on a scratch top's placement without it, 4 with it), the top's views, tried only on that scratch top (run top-views-1), and the scan shift of its twenty chains, run on that scratch top and on the top of run rebuild-3 after its global route stage with the routed partition inside, not on a routed top. No figure exists for the slew at the partitions' pins of the top's last hand-off set (run top-eco-6), since neither level bounded them then. The slew fix's split ran at full size once (run partition-eco-9, one net) and left another net over the limit after the route.
 - Every partition timing view written before commit d18ae07 carried the flow's input driving cell, `core_clk` included, which put about 145 ps at SS and 114 ps at FF on the clock-to-output arcs of the partition's tree database (run top-views-1). The top's figures at the partition pins in runs top-route-9 and top-eco-6 rest on such views, and the 15 ps by which flat timing read those paths worse at FF may come from it; it was not measured on a routed level.
 - The hold pass of `flow/common/block_hold.tcl` repeats the selection loop of `flow/common/hold_fix.tcl`, which was left as it is so that the partition's stage inputs keep their content.
-- `make ci` took 25 minutes on a clean clone of commit ff6390d at four threads beside the partition's ECO round at eight (31 minutes on commit 9f76640 beside its detailed route), over the 20 minutes aimed at; synthesis and placement of the partition take most of it, and coverage at both levels now adds about three.
+- `make ci` took 40.5 minutes on a clean clone of commit ae7519e at four threads beside the top's detailed route at eight, 36.3 minutes on commit 917032e beside the partition's, and 25 minutes on commit ff6390d beside the partition's ECO round, over the 20 minutes aimed at; synthesis and placement of the partition take most of it, and coverage at both levels adds about three.
 
 ## Use
 
@@ -77,7 +79,8 @@ Test command: `make ci`
 | `make partition-eco`, `make partition-eco-2` | the ECO stage on the routed partition (flow variant `eco`), and a second round on it, timed on the first round's extraction, with the slew fix and without the clock gate balance (variant `eco2`, the hand-off set) |
 | `make top-eco` | the same stage on the routed top in one round with the slew fix and a whole route from the guides (flow variant `eco`, the hand-off set, which sign-off reads) |
 | `make partition-views`, `make top-views` | each level's abstract and its slow, fast and typical timing views from its hand-off set, one corner a session (`make top-views-placed` writes the top's from its placement, to try them before the route) |
-| `make top-place`, `top-cts`, `top-route`, `top-final` | the top's flow on the partition's views |
+| `make partition-abstract` | the partition's abstract and timing views from its tree step, for the top's stages up to its route |
+| `make top-place`, `top-cts`, `top-route`, `top-final` | the top's flow on the partition's tree step views and its GDS before the ECO stage |
 | `make top-groute-placed` | global route of the placed top with a set number of rip-up iterations, and its congestion map |
 | `make model` | the Murphi models of the fill protocol, the reset handshake and the lookup pipeline, with their planted faults |
 | `make mutant-proofs` | the z3 induction proofs of the partition's surviving mutants, with `mutant-proofs-fault` (about 23 minutes at `-j2`) |
