@@ -29,8 +29,8 @@ module rtu_reset_handshake #(
     .sync_out  (remote_seen)
   );
 
-  // The core side leads each round and the fabric side follows it at most one phase behind, so every
-  // step of either side answers a phase that the other side still holds, at any clock ratio.
+  // The core side leads each round and the fabric side follows it; after a fabric reset in an open round,
+  // the fabric side can step on that round's phases still held in its synchroniser.
   always_comb begin
     phase_next = phase;
     if (LEADER) begin
