@@ -200,9 +200,9 @@ end of cycle 8) are fixed. The split of work inside the setup and the lanes is
 an estimate to be checked at the first placement.
 
 The per-ray loop runs from cycle 0 to the slot's pending request and takes at
-most 12 cycles, and the design uses 11. An assertion in ``rtu_ray_control``
-checks the bound, and another checks that the push decision completes in the
-cycle in which it starts.
+most 12 cycles, and the design uses 11 (12 with fewer than four lanes). An
+assertion in ``rtu_ray_control`` checks the bound, and another checks that the
+push decision completes in the cycle in which it starts.
 
 Each slot has at most one request or node word in flight. The partition keeps
 a pending request (a valid bit and the next node index) for each of its 32
@@ -593,10 +593,15 @@ Reset handshake
 The miss unit (core clock) and the fill manager (fabric clock) each hold a
 two-bit phase in their own ``rtu_reset_handshake`` and read the other side's
 phase through ``rtu_sync``. The phase is Gray coded, so a step in normal
-operation changes one bit. The core side leads every round and the fabric side
-follows it, at most one phase behind. Each side steps only on a phase that the
-other side still holds, so the exchange needs no bound on the ratio of the two
-clocks, however many of the other side's phases fall between two samples.
+operation changes one bit. The core side leads each round and the fabric side
+follows it. In a round that no reset interrupts, the fabric side is at most one
+phase behind and each side steps only on a phase that the other side still
+holds, so the exchange needs no bound on the ratio of the two clocks, however
+many of the other side's phases fall between two samples. After a fabric reset
+that lands in an open round, the fabric side can step on phases of that round
+still held in its synchroniser, which the core side has already left, so one
+further round can follow with no reset in it. A read issued in that round has
+its beats accepted and dropped, and is issued again when the next round closes.
 
 .. list-table::
    :header-rows: 1
@@ -646,14 +651,16 @@ register steps. After a core reset alone the fabric side also waits for the
 beats of every outstanding read before it steps to CLEAR.
 
 The Murphi model of the handshake (``make model``) follows the RTL cycle by
-cycle: the phase and pointers of each side, two synchroniser flops per bit
-with each changed bit taken either at the receiving clock's next edge or the
-one after, both reset pins asserted and released at any time with up to two
-resets in a run, and any interleaving of the two clocks. It checks that no
-FIFO entry is read that was never written, that a read is neither duplicated
-nor lost outside a reset, and that every round closes. It models one MSHR and
-FIFOs two entries deep, which already puts a stale read and its reissue in the
-FIFOs together. Assembly of the two beats and ID reuse are in the fill
+cycle: the phase and pointers of each side, two synchroniser flops per bit with
+each changed bit taken either at the receiving clock's next edge or the one
+after, both reset pins asserted and released at any time with up to two resets
+in a run, and any interleaving of the two clocks. It checks that no FIFO entry
+is read that was never written, that no two copies of one read are in flight,
+that no read is lost once both sides are out of reset and in RUN, and that
+every round closes. It does not check that a read is issued only once between
+resets, which the further round after a fabric reset breaks. It models one MSHR
+and FIFOs two entries deep, which already puts a stale read and its reissue in
+the FIFOs together. Assembly of the two beats and ID reuse are in the fill
 protocol model.
 
 Minimum length and first transfer
@@ -677,9 +684,16 @@ Minimum length and first transfer
    * - ``fabric_rst_n`` alone
      - 0
      - 4
-     - AXI read address: the first cycle with ``axi_arvalid`` high, no earlier
-       than 7 fabric cycles plus 4 core cycles after release, once the reset
-       handshake has closed and an MSHR without its data waits for its read
+     - AXI read address: the first cycle with ``axi_arvalid`` high, once the
+       reset handshake has closed and an MSHR without its data waits for
+       its read. After a reset that lands outside an open round, no
+       earlier than 7 fabric cycles plus 4 core cycles after release.
+       After a reset that lands in an open round, as the fabric side
+       steps to CLEAR, the further round raised it earlier in
+       simulation: 10.1 to 11.1 ns after release with ``fabric_clk`` at
+       1250 ps and ``core_clk`` at 1111 ps (13.19 ns by the first
+       bound), and 8.2 ns with ``fabric_clk`` at 700 ps (9.34 ns). That
+       read's beats are dropped and it is issued again.
    * - both together
      - 4
      - 4
@@ -722,13 +736,13 @@ whose first edge is missed. The figures follow from the RTL:
   ``cache_busy`` is registered as well, so with the synchroniser the first
   cycle with ``ray_ready`` high begins at the 68th ``core_clk`` edge after
   release at the earliest.
-* After a fabric reset alone the fabric side steps to CLEAR at the third
-  ``fabric_clk`` edge after release at the earliest, at least 2 fabric cycles
-  after it, and only once it sees the core side in CLEAR. The core side's GO,
-  the fabric side's GO and the core side's RUN each follow one crossing later,
-  at least 2 cycles of the receiving clock each, and ``axi_arvalid`` rises at
-  least 3 fabric cycles after the core side's RUN. That gives 7 fabric cycles
-  plus 4 core cycles.
+* After a fabric reset alone that lands outside an open round, the fabric side
+  steps to CLEAR at the third ``fabric_clk`` edge after release at the
+  earliest, at least 2 fabric cycles after it, and only once it sees the core
+  side in CLEAR. The core side's GO, the fabric side's GO and the core side's
+  RUN each follow one crossing later, at least 2 cycles of the receiving clock
+  each, and ``axi_arvalid`` rises at least 3 fabric cycles after the core
+  side's RUN. That gives 7 fabric cycles plus 4 core cycles.
 * After a fabric reset alone, the first reissued read crosses the request FIFO
   (a Gray pointer through two fabric flops) before the fill manager registers
   ``axi_arvalid``.
@@ -976,8 +990,9 @@ length of its credit loop.
        partition
 
 The hit-update buffer is shorter than its loop. A stream of updates to one
-partition is taken at two updates every five cycles, which is accepted
-because every update follows a primitive test in the shader core.
+partition is taken at two updates every five cycles (two every four when they
+are dropped for their tag), which is accepted because every update follows a
+primitive test in the shader core.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1261,7 +1276,7 @@ further change: its misses are timing and layout misses, closed in the flow and
 by ECO. From the freeze on, every change to ``rtl/`` states in its commit the
 report, review finding or failing test that requires it.
 
-Two changes have followed. The gate-level runs of the top's hand-off netlist
+Three changes have followed. The gate-level runs of the top's hand-off netlist
 failed from one random start on a check in the ray control that no leaf credit
 returns while every credit is home: that random start gave the partition's
 reset register one low edge while the top's logic register stayed high, so the
@@ -1272,3 +1287,8 @@ which synthesis does not keep.
 The second change brings the comment over the node cache's request queues in
 line with the package (a head register and five entries). It changes no
 logic.
+
+The third change brings the comment over the reset handshake's phase steps in
+line with the section Reset handshake: after a fabric reset in an open round,
+the fabric side can step on phases of that round still held in its
+synchroniser. It changes no logic.

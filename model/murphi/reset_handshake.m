@@ -181,7 +181,8 @@ begin
          & core_phase = PHASE_RUN & fabric_phase = PHASE_RUN;
 end;
 
--- the core side leads every round, and the fill manager follows at most one phase behind
+-- the core side leads every round and the fill manager follows it; after a fill manager reset in an open
+-- round, the fill manager can step on that round's phases still in its synchroniser
 function core_next(phase: phase_code; seen: phase_code; zeros: boolean): phase_code;
 begin
   switch phase
@@ -713,12 +714,12 @@ begin
   resets_left := 0;
 end;
 
-invariant "a read is never duplicated"
+invariant "no two copies of a read are in flight"
   forall m: mshr_id do
     live_copies(m) <= (read_open(m) ? 1 : 0)
   end;
 
-invariant "a read is never lost outside a reset"
+invariant "no read is lost once both sides run"
   quiet() -> forall m: mshr_id do
     read_open(m) -> live_copies(m) = 1
   end;

@@ -21,7 +21,7 @@ Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) wi
 | clock insertion and skew | the top balances each partition's pin against its view | routed and extracted at SS: partition registers 308.8 / 338.7 / 373.8 ps (min / mean / max), skew 64.9 ps, register files 194.5 to 358.2 ps after the ECO stage's clock gate balance (partition-eco-7; skew 103.0 ps in partition-route-3); top `core_clk` registers 572.4 / 653.0 / 771.9 ps, skew 199.5 ps, partition clock pins 205.5 to 243.2 ps, memories 485.0 to 625.5 ps, `fabric_clk` 221.0 to 259.9 ps (top-eco-3), all from `make clock-report` on the final databases; sign-off: partition port registers within 55.6 ps of the mean at every corner after the ECO stage (61.4 ps before); top 277 of 698 up to 96.9 ps at SS, and clock slew 116.4 ps against 60 at TT on 12 `east_data` clock pins (155.9 ps on 58 before the ECO stage moved their leaf buffers). Rebuilt with buffers every 30 um on the tree's wires and at its branch points and the clock gate balance by clock (top-route-8, routed, before any ECO round): top `core_clk` registers 737.1 / 780.6 / 852.0 ps, skew 115.0 ps, partition clock pins 310.0 to 355.1 ps, memories 576.3 to 754.3 ps, `fabric_clk` 233.5 to 260.9 ps; sign-off's port register skew passes at every corner; clock slew 220.6 ps at TT on 77 `east_data` clock pins, whose gated branch ends in leaf nets up to 113 um wide. Rebuilt on the partition's hand-off views with the leaf cut (top-route-9, routed, before the ECO stage): top `core_clk` registers 712.7 / 770.1 / 847.9 ps, skew 135.1 ps, partition clock pins 309.9 to 341.1 ps, memories 567.2 to 726.8 ps, `fabric_clk` 224.0 to 264.3 ps; partition registers 317.7 / 344.8 / 393.7 ps, skew 76.0 ps (partition-eco-9); sign-off's clock slew passes (36.7 ps at TT), and its port register skew fails: 70.7 ps against 55.6 at SS on 19 of 698 port registers, behind a parent net that the cut's copies load. After the ECO stage's round (top-eco-6): top `core_clk` registers 712.4 / 771.0 / 842.4 ps, skew 129.9 ps, partition clock pins 310.1 to 342.5 ps, memories 568.1 to 728.4 ps, `fabric_clk` 223.9 to 265.6 ps; port register skew 63.9 ps at SS (14 of 698); cutting the parent nets too took it to 49.1 ps at global route (top-cts-7, not yet built) | partition-eco-7, top-eco-3, top-route-8, top-route-9, top-eco-6 (`make clock-report`, sign-off), top-cts-7 |
 | throughput, workload run | at least 3.96 nodes per cycle | 3.976 | bench (test=workload) |
 | virus run node rate | at least 3.96 nodes per cycle | 3.995 | bench (test=virus) |
-| per-ray loop | at most 12 cycles | 11 cycles, checked by an assertion in every run; 18 cycles a node for a lone ray including the cache (19 with fewer than four lanes) | bench (test=directed) |
+| per-ray loop | at most 12 cycles | 11 cycles (12 with fewer than four lanes), checked by an assertion in every run; 18 cycles a node for a lone ray including the cache (19 with fewer than four lanes) | bench (test=directed) |
 | coverage | 90% of lines and branches | top: 100% of lines (1,175), 99.4% of branches (476 of 479); partition: 100% of lines (573) and branches (228) | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | top's draw 29 of 30 (96.7%), 19 of 20 in control (95%); the partition's draw 26 of 30 (86.7%, one more proved equivalent by the command), 16 of 20 in control (80%); five partition survivors answered by `make mutant-proofs` (one proved, four proved under stated conditions) | `signoff run --only mutants` |
 | partition cells | about 26,000 (limit 78,000 logic cells at synthesis) | 93,270 placed, 85,209 without buffers, ties and taps, 12,895 scan flops | partition-place-2 |
@@ -42,7 +42,7 @@ Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) wi
 
 ## Status
 
-The RTL is frozen at commit 6811a50 (see the specification, section RTL freeze): from there on, a change to `rtl/` names in its commit the report, review finding or failing test that calls for it. Two changes have followed: commit fb46d3e, which arms the ray control's bench checks on two low reset edges in a row, for the top's failing gate-level runs, and commit 8a53fa3, which corrects the comment over the node cache's request queues and changes no logic.
+The RTL is frozen at commit 6811a50 (see the specification, section RTL freeze): from there on, a change to `rtl/` names in its commit the report, review finding or failing test that calls for it. Three changes have followed: commit fb46d3e, which arms the ray control's bench checks on two low reset edges in a row, for the top's failing gate-level runs; commit 8a53fa3, which corrects the comment over the node cache's request queues and changes no logic; and commit b61150a, which corrects the comment over the reset handshake's phase steps after a fabric reset in an open round and changes no logic.
 
 Closed: the specification, interface and design review documents; the full RTL at its planned structure (LANES = 4); the reference model and the exact double-precision traversal; the testbench, every run passing at both levels, with full line coverage and both levels' mutation bars met; the three protocol models; constraints for both levels and both modes; both levels placed within the stage's slack target; the scan chains of both levels, each chain end through a port buffer; the four-state run; the project's own checks, each with its fault case; the hand-off view writer for both levels, read with the view constraints alone and blocking each used layer over the whole die, and `make signoff` with the scan shift of both levels; coverage in CI at both levels; the slew bound at the partitions' and SRAMs' pins in the top's constraints and at the register files' pins in the partition's functional sign-off; the partition rebuilt from its sources and routed with its repair at global route (0 router and antenna violations), the ECO stage on it with a whole route from the guides (0 router violations) and the tree step's clock gate balance, which closes the port register skew, its hand-off views, and one whole sign-off run on the result with its figures recorded, in which clocks, equivalence, the RTL and gate-level checks, the bench on the netlist, power, LVS, routing, placement, grid, structure, parasitics, corners, crossings, macros, constraints and coverage pass. The top routed, extracted and streamed to GDS on the partition's views, and its ECO stage routed clean with a whole route from the guides, with one whole sign-off run on each; flat timing and the two-level IR sum run on both routed levels. On an earlier machine: the partition rebuilt through its second ECO round with hold met at every corner and sign-off routing, LVS and DRC passing (run partition-eco-9); the top rebuilt from synthesis on the partition's hand-off views to a clean first route with setup met at every corner and sign-off's clock slew passing (run top-route-9), and its ECO stage's round routed clean with a whole route, the hand-off set, with sign-off's routing, LVS and DRC passing on it; one `make signoff` on the kept build folder ran the whole sign-off of both levels on their hand-off sets (run top-eco-6).
 
