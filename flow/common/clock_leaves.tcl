@@ -102,6 +102,23 @@ proc clock_buffer_copy {block driver name group} {
   return $copy
 }
 
+# a copy of the driver for each group but the one that it keeps, named PREFIX_1, PREFIX_2 and so on
+proc clock_copy_groups {block driver prefix groups keep} {
+  set index 1
+  foreach group $groups {
+    if {$group ne $keep} {
+      clock_buffer_copy $block $driver "${prefix}_$index" $group
+      incr index
+    }
+  }
+  return [expr {$index - 1}]
+}
+
+proc clock_cut_report {label net loads width height unit groups} {
+  utl::report [format "%s: %s (%s over %.1f x %.1f um) in %d groups" $label [$net getName] $loads \
+    [expr {$width / double($unit)}] [expr {$height / double($unit)}] [llength $groups]]
+}
+
 proc split_wide_clock_leaves {reach {branch_reach ""}} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
@@ -143,14 +160,8 @@ proc split_wide_clock_leaves {reach {branch_reach ""}} {
     }
     dict set parents [[$leaf_inst findITerm A] getNet] 1
     clock_leaf_move $leaf_inst $dummies {*}[clock_leaf_centre [lindex $groups 0]]
-    set index 1
-    foreach group [lrange $groups 1 end] {
-      clock_buffer_copy $block $driver "clock_leaf_${split}_$index" $group
-      incr copies
-      incr index
-    }
-    utl::report [format "clock leaves: %s (%d registers over %.1f x %.1f um) in %d groups" [$net getName] \
-      [llength $sinks] [expr {$width / double($unit)}] [expr {$height / double($unit)}] [llength $groups]]
+    incr copies [clock_copy_groups $block $driver clock_leaf_$split $groups [lindex $groups 0]]
+    clock_cut_report "clock leaves" $net "[llength $sinks] registers" $width $height $unit $groups
     incr split
   }
   utl::report "clock leaves: $split of [llength $leaves] leaf nets split, $copies leaf buffer copies, $moved leaf buffers moved to their registers"
@@ -206,17 +217,8 @@ proc split_wide_clock_branches {nets reach} {
       lassign [clock_leaf_centre $group] x y
       list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $group
     }]] 0 1]
-    set index 1
-    foreach group $groups {
-      if {$group eq $nearest} {
-        continue
-      }
-      clock_buffer_copy $block $driver "clock_branch_${split}_$index" $group
-      incr copies
-      incr index
-    }
-    utl::report [format "clock branches: %s (%d loads over %.1f x %.1f um) in %d groups" [$net getName] \
-      [llength $loads] [expr {$width / double($unit)}] [expr {$height / double($unit)}] [llength $groups]]
+    incr copies [clock_copy_groups $block $driver clock_branch_$split $groups $nearest]
+    clock_cut_report "clock branches" $net "[llength $loads] loads" $width $height $unit $groups
     incr split
   }
   utl::report "clock branches: $split of [llength $nets] nets that feed cut or moved leaves split, $copies buffer copies"
