@@ -1,6 +1,7 @@
 SIGNOFF_RUNS := $(CURDIR)/build/signoff
 
-.PHONY: ci ci-function ci-layout ci-bench ci-mutants ci-partition-placed ci-partition-abstract ci-top-synth ci-early check-flow-logs-fault
+.PHONY: ci ci-function ci-layout ci-placed ci-placed-scan ci-placed-checks ci-bench ci-mutants ci-partition-placed \
+  ci-partition-abstract ci-top-synth ci-early ci-early-partition ci-early-top check-flow-logs-fault
 
 # function and layout run side by side; each keeps its own order
 ci:
@@ -14,11 +15,18 @@ ci-layout:
 	$(MAKE) -j1 check-floorplan-fault
 	$(MAKE) -j1 check-flow-logs-fault
 	$(MAKE) -j1 ci-partition-placed
+	$(MAKE) -j4 ci-placed
+
+# what reads the placed partition runs side by side, each stream in a make of its own
+ci-placed: ci-placed-scan ci-placed-checks ci-early-partition ci-early-top
+
+ci-placed-scan:
 	$(MAKE) -j1 scan-shift-fault
+
+ci-placed-checks:
 	$(MAKE) -j1 check-vt-share-partition VT_PARTITION_ODB=$(PARTITION_RESULTS)/3_place.odb
 	$(MAKE) -j1 clock-report-fault
 	$(MAKE) -j1 ir-sum-cases ir-sum-fault
-	$(MAKE) -j1 ci-early
 
 # function
 ci-bench:
@@ -43,8 +51,14 @@ ci-partition-abstract: ci-partition-placed
 ci-top-synth: ci-partition-abstract
 	$(MAKE) top-synth $(CI_PARTITION_VIEWS)
 
-ci-early: ci-flow ci-partition-placed ci-top-synth
+ci-early: ci-flow ci-partition-placed
+	$(MAKE) -j2 ci-early-partition ci-early-top
+
+ci-early-partition:
 	signoff run signoff/rtu_partition.toml --early $(PARTITION_RESULTS)/3_place.odb --out $(SIGNOFF_RUNS)/ci_partition_early
+
+ci-early-top:
+	$(MAKE) -j1 ci-top-synth
 	signoff run signoff/jodhpur_rtu.toml -D partition_views=build/flow/results/asap7/rtu_partition/base \
 	  --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_RUNS)/ci_top_early
 
