@@ -10,14 +10,14 @@ The picture is the top after placement (run top-place-5), drawn by `scripts/layo
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each. Bench, coverage and mutant figures are from `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels on commit 06677b2's RTL and bench; the top's bench, coverage and mutants gave the same figures again on commit afb80d3's bench (`runs/excerpts/top_mutants_afb80d3.txt`) and on commit a580619's, where both levels' bench and coverage pass and the partition's draw keeps the same eight survivors, and the partition's whole sign-off of run partition-eco-9 passed its bench, coverage and mutants again. The partition's routed figures come from one whole `signoff run signoff/rtu_partition.toml -j 6 --record` (on commit f14cf68) on the second round of its ECO stage as rebuilt on this machine, run partition-eco-9 (variant `eco2`, flow of commit d7e6fe6, the hand-off set), whose figures `runs/signoff.csv` holds; it ends SIGNOFF OPEN with size, ir, slack and electrical open and 23 groups passing (result lines in `runs/excerpts/signoff_rtu_partition_eco9.txt`). The top was rebuilt from synthesis on that hand-off set to a routed GDS (run top-route-9, variant `base`, flow of commit 90e76c7), and its ECO stage's round, with a whole route from the guides, made the top's hand-off set (run top-eco-6, variant `eco`, flow of commit 60a3f01). Then `make signoff SIGNOFF_CORES=8` on that build folder, where every stage was up to date, wrote the partition's views again and ran the whole sign-off of both levels: the partition's gave the figures of run partition-eco-9 again (SIGNOFF OPEN, 24 groups passing; `runs/excerpts/signoff_rtu_partition_top_eco_6.txt`), and the top's ended SIGNOFF FAIL on its gate-level runs and its record, open on ir, slack, clocks, electrical and levels, with 23 groups passing (`runs/excerpts/signoff_jodhpur_rtu_top_eco_6.txt`). The target stopped there, so the scan shift and the own checks were run by hand with its arguments (`runs/excerpts/checks_top_eco_6.txt`); the target now runs them whatever the sign-off gives. The top's figures in `runs/signoff.csv` were renewed from this build with `--record`. The gate-level runs failed on a check of the bench that a random start of the reset registers can arm too early; with that check corrected in the ray control's RTL (a change of the bench's checks only), the top's gate-level runs of the same netlist pass, 24 of 24. The IR studies of runs partition-ir-1 and top-ir-1 are the project's own analyses, not sign-off's. The machine was then replaced again with an empty build folder, twice, so the databases of runs partition-eco-9 and top-eco-6 are gone and their figures stand in the run records; both levels are being rebuilt from synthesis (runs rebuild-2 and rebuild-3). Nothing is signed off.
+Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) with the commit of each. Bench, coverage and mutant figures are from `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels on commit 06677b2's RTL and bench; the top's bench, coverage and mutants gave the same figures again on commit afb80d3's bench (`runs/excerpts/top_mutants_afb80d3.txt`) and on commit a580619's, where both levels' bench and coverage pass and the partition's draw keeps the same eight survivors, and the partition's whole sign-off of run partition-eco-9 passed its bench, coverage and mutants again. The partition's routed figures come from one whole `signoff run signoff/rtu_partition.toml -j 6 --record` (on commit f14cf68) on the second round of its ECO stage as rebuilt on this machine, run partition-eco-9 (variant `eco2`, flow of commit d7e6fe6, the hand-off set), whose figures `runs/signoff.csv` holds; it ends SIGNOFF OPEN with size, ir, slack and electrical open and 23 groups passing (result lines in `runs/excerpts/signoff_rtu_partition_eco9.txt`). The top was rebuilt from synthesis on that hand-off set to a routed GDS (run top-route-9, variant `base`, flow of commit 90e76c7), and its ECO stage's round, with a whole route from the guides, made the top's hand-off set (run top-eco-6, variant `eco`, flow of commit 60a3f01). Then `make signoff SIGNOFF_CORES=8` on that build folder, where every stage was up to date, wrote the partition's views again and ran the whole sign-off of both levels: the partition's gave the figures of run partition-eco-9 again (SIGNOFF OPEN, 24 groups passing; `runs/excerpts/signoff_rtu_partition_top_eco_6.txt`), and the top's ended SIGNOFF FAIL on its gate-level runs and its record, open on ir, slack, clocks, electrical and levels, with 23 groups passing (`runs/excerpts/signoff_jodhpur_rtu_top_eco_6.txt`). The target stopped there, so the scan shift and the own checks were run by hand with its arguments (`runs/excerpts/checks_top_eco_6.txt`); the target now runs them whatever the sign-off gives. The top's figures in `runs/signoff.csv` were renewed from this build with `--record`. The gate-level runs failed on a check of the bench that a random start of the reset registers can arm too early; with that check corrected in the ray control's RTL (a change of the bench's checks only), the top's gate-level runs of the same netlist pass, 24 of 24. The IR studies of runs partition-ir-1 and top-ir-1 are the project's own analyses, not sign-off's. The machine was then replaced again with an empty build folder, twice, so the databases of runs partition-eco-9 and top-eco-6 are gone and their figures stand in the run records; both levels are being rebuilt from synthesis (runs rebuild-2 to rebuild-4). Run rebuild-4 (flow of commit 0ed71d9) routed both levels before their ECO stages; its figures come from a whole sign-off of each level on that build, the partition's with `-D variant=base` and the top's with `-D top_variant=base` on the partition's tree step views and routed GDS (result lines in `runs/excerpts/signoff_rtu_partition_rebuild4_base.txt` and `runs/excerpts/signoff_jodhpur_rtu_rebuild4_base.txt`). Nothing is signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 1.111 ns | partition: setup WNS -10.4 ps after placement; -48.0 ps at global route before its repair and -19.0 ps after it (functional mode, one clock gate enable class); -7.4 ps routed and extracted (5 endpoints, register file write data), -3.0 ps after the ECO stage (2 endpoints, the same class), met at every corner after its second round (+4.5 ps at SS); rebuilt on this machine, -24.6 ps at SS after the second round (35 register file write mask endpoints, TNS -535.9 ps), whose whole route cost 30 ps against the repair's estimates | partition-place-2, partition-route-3, partition-eco-7, partition-eco-8 (sign-off), partition-eco-9 (sign-off) |
-| | | top: after the ECO stage's round, the hand-off set, met at every corner (+11.5 ps at SS; top-eco-6, sign-off); rebuilt from synthesis on the partition's hand-off views, met at every corner routed before the ECO stage (+3.8 ps at SS; top-route-9, sign-off); met at every corner after the second ECO round (run top-eco-3, sign-off), and met at every corner routed before any ECO round when rebuilt with the new tree and grid (run top-route-8, sign-off); -2.2 ps after the first (top-eco-2, one miss unit waiting clock gate enable) and -4.0 ps routed before it (run top-route-7, 14 router violations left); +86.1 ps after placement, +4.5 ps at global route after its repair; before the bank row was spread, -30.3 ps at SS on run top-route-5 (tag RAM write data) | top-eco-6 (sign-off), top-route-9 (sign-off), top-route-8 (sign-off), top-eco-3 (sign-off), top-eco-2, top-route-7, top-route-5 |
+| core clock at SS (0.63 V, 100 C) | 1.111 ns | partition: rebuilt from synthesis and routed before its ECO stage, met at every corner (+1.1 ps at SS; rebuild-4, sign-off); setup WNS -10.4 ps after placement; -48.0 ps at global route before its repair and -19.0 ps after it (functional mode, one clock gate enable class); -7.4 ps routed and extracted (5 endpoints, register file write data), -3.0 ps after the ECO stage (2 endpoints, the same class), met at every corner after its second round (+4.5 ps at SS); rebuilt on this machine, -24.6 ps at SS after the second round (35 register file write mask endpoints, TNS -535.9 ps), whose whole route cost 30 ps against the repair's estimates | rebuild-4 (sign-off), partition-place-2, partition-route-3, partition-eco-7, partition-eco-8 (sign-off), partition-eco-9 (sign-off) |
+| | | top: rebuilt from synthesis on the partition's tree step views and routed before its ECO stage, met at every corner (rebuild-4, sign-off); after the ECO stage's round, the hand-off set, met at every corner (+11.5 ps at SS; top-eco-6, sign-off); rebuilt from synthesis on the partition's hand-off views, met at every corner routed before the ECO stage (+3.8 ps at SS; top-route-9, sign-off); met at every corner after the second ECO round (run top-eco-3, sign-off), and met at every corner routed before any ECO round when rebuilt with the new tree and grid (run top-route-8, sign-off); -2.2 ps after the first (top-eco-2, one miss unit waiting clock gate enable) and -4.0 ps routed before it (run top-route-7, 14 router violations left); +86.1 ps after placement, +4.5 ps at global route after its repair; before the bank row was spread, -30.3 ps at SS on run top-route-5 (tag RAM write data) | rebuild-4 (sign-off), top-eco-6 (sign-off), top-route-9 (sign-off), top-route-8 (sign-off), top-eco-3 (sign-off), top-eco-2, top-route-7, top-route-5 |
 | placed slack at this stage | within 5% of the period (-56 ps) | met at both levels | partition-place-2, top-place-5 |
-| hold | not negative at any corner | partition 0.0 ps after the tree with 6,585 hold buffers and +1.8 ps at FF at global route with 2,710 more; routed -5.3 ps at FF (38 endpoints) and -1.5 ps at TT (1); after the ECO stage -10.1 ps at SS, -10.7 ps at TT and -8.9 ps at FF (115 to 182 scan inputs between clock gate branches, partition-eco-7); after its second round met at SS and TT, -3.1 ps at FF on 3 scan inputs in node setup (partition-eco-8, sign-off), and met at every corner when rebuilt, the round without the clock gate balance (partition-eco-9, sign-off); top after the ECO stage's round, the hand-off set: met at SS, -5.1 ps at TT (3 endpoints) and -14.3 ps at FF (4 endpoints; top-eco-6, sign-off), the worst endpoint one whose own setup slack (36.5 ps) is under the hold passes' reserve; top rebuilt on the partition's hand-off views and routed before the ECO stage met at SS, -3.3 ps at TT and -14.2 ps at FF (41 endpoints, paths from the partitions' outputs; top-route-9, sign-off, with 9,965 hold cells at the tree, and 3,221 and 3,981 for the partitions' outputs at global route); top after the second ECO round met at SS and TT, -1.6 ps at FF on 1 endpoint (an `east_data` scan input; top-eco-3, sign-off); rebuilt and routed before any ECO round -11.7 ps at SS, -19.5 ps at TT, -25.8 ps at FF (230 endpoints, paths from the partitions' outputs; top-route-8, sign-off, with 10,540 hold cells at the tree and 4,046 at global route); after the first round -17.6 ps at SS, -44.8 ps at TT, -59.4 ps at FF (23 `east_data` registers behind the clock leaf buffers that the round moved, top-eco-2); routed before it -8.4 ps at SS, -9.2 ps at TT, -18.5 ps at FF (183; top-route-7), after 8,968 hold cells at the tree and 3,594 at global route, the kit's hold delay cells taken by shortfall (run top-route-5 needed 19,891 buffers and ended at -17.7 ps at FF) | partition-eco-9 (sign-off), partition-eco-8 (sign-off), partition-eco-7 (sign-off), top-eco-6 (sign-off), top-route-9 (sign-off), top-eco-3 (sign-off), top-route-8 (sign-off), top-eco-2, top-route-7, top-cts-5, top-route-5 |
+| hold | not negative at any corner | partition rebuilt and routed before its ECO stage: met at SS and TT, -2.9 ps at FF on 7 scan inputs (rebuild-4, sign-off); top rebuilt on the partition's tree step views and routed before its ECO stage: met at SS and TT, -13.8 ps at FF on 235 endpoints, worst from the miss unit's MSHR index to the request FIFO (rebuild-4, sign-off); partition 0.0 ps after the tree with 6,585 hold buffers and +1.8 ps at FF at global route with 2,710 more; routed -5.3 ps at FF (38 endpoints) and -1.5 ps at TT (1); after the ECO stage -10.1 ps at SS, -10.7 ps at TT and -8.9 ps at FF (115 to 182 scan inputs between clock gate branches, partition-eco-7); after its second round met at SS and TT, -3.1 ps at FF on 3 scan inputs in node setup (partition-eco-8, sign-off), and met at every corner when rebuilt, the round without the clock gate balance (partition-eco-9, sign-off); top after the ECO stage's round, the hand-off set: met at SS, -5.1 ps at TT (3 endpoints) and -14.3 ps at FF (4 endpoints; top-eco-6, sign-off), the worst endpoint one whose own setup slack (36.5 ps) is under the hold passes' reserve; top rebuilt on the partition's hand-off views and routed before the ECO stage met at SS, -3.3 ps at TT and -14.2 ps at FF (41 endpoints, paths from the partitions' outputs; top-route-9, sign-off, with 9,965 hold cells at the tree, and 3,221 and 3,981 for the partitions' outputs at global route); top after the second ECO round met at SS and TT, -1.6 ps at FF on 1 endpoint (an `east_data` scan input; top-eco-3, sign-off); rebuilt and routed before any ECO round -11.7 ps at SS, -19.5 ps at TT, -25.8 ps at FF (230 endpoints, paths from the partitions' outputs; top-route-8, sign-off, with 10,540 hold cells at the tree and 4,046 at global route); after the first round -17.6 ps at SS, -44.8 ps at TT, -59.4 ps at FF (23 `east_data` registers behind the clock leaf buffers that the round moved, top-eco-2); routed before it -8.4 ps at SS, -9.2 ps at TT, -18.5 ps at FF (183; top-route-7), after 8,968 hold cells at the tree and 3,594 at global route, the kit's hold delay cells taken by shortfall (run top-route-5 needed 19,891 buffers and ended at -17.7 ps at FF) | rebuild-4 (sign-off), partition-eco-9 (sign-off), partition-eco-8 (sign-off), partition-eco-7 (sign-off), top-eco-6 (sign-off), top-route-9 (sign-off), top-eco-3 (sign-off), top-route-8 (sign-off), top-eco-2, top-route-7, top-cts-5, top-route-5 |
 | clock insertion and skew | the top balances each partition's pin against its view | routed and extracted at SS: partition registers 308.8 / 338.7 / 373.8 ps (min / mean / max), skew 64.9 ps, register files 194.5 to 358.2 ps after the ECO stage's clock gate balance (partition-eco-7; skew 103.0 ps in partition-route-3); top `core_clk` registers 572.4 / 653.0 / 771.9 ps, skew 199.5 ps, partition clock pins 205.5 to 243.2 ps, memories 485.0 to 625.5 ps, `fabric_clk` 221.0 to 259.9 ps (top-eco-3), all from `make clock-report` on the final databases; sign-off: partition port registers within 55.6 ps of the mean at every corner after the ECO stage (61.4 ps before); top 277 of 698 up to 96.9 ps at SS, and clock slew 116.4 ps against 60 at TT on 12 `east_data` clock pins (155.9 ps on 58 before the ECO stage moved their leaf buffers). Rebuilt with buffers every 30 um on the tree's wires and at its branch points and the clock gate balance by clock (top-route-8, routed, before any ECO round): top `core_clk` registers 737.1 / 780.6 / 852.0 ps, skew 115.0 ps, partition clock pins 310.0 to 355.1 ps, memories 576.3 to 754.3 ps, `fabric_clk` 233.5 to 260.9 ps; sign-off's port register skew passes at every corner; clock slew 220.6 ps at TT on 77 `east_data` clock pins, whose gated branch ends in leaf nets up to 113 um wide. Rebuilt on the partition's hand-off views with the leaf cut (top-route-9, routed, before the ECO stage): top `core_clk` registers 712.7 / 770.1 / 847.9 ps, skew 135.1 ps, partition clock pins 309.9 to 341.1 ps, memories 567.2 to 726.8 ps, `fabric_clk` 224.0 to 264.3 ps; partition registers 317.7 / 344.8 / 393.7 ps, skew 76.0 ps (partition-eco-9); sign-off's clock slew passes (36.7 ps at TT), and its port register skew fails: 70.7 ps against 55.6 at SS on 19 of 698 port registers, behind a parent net that the cut's copies load. After the ECO stage's round (top-eco-6): top `core_clk` registers 712.4 / 771.0 / 842.4 ps, skew 129.9 ps, partition clock pins 310.1 to 342.5 ps, memories 568.1 to 728.4 ps, `fabric_clk` 223.9 to 265.6 ps; port register skew 63.9 ps at SS (14 of 698); cutting the parent nets too took it to 49.1 ps at global route (top-cts-7, not yet built) | partition-eco-7, top-eco-3, top-route-8, top-route-9, top-eco-6 (`make clock-report`, sign-off), top-cts-7 |
 | throughput, workload run | at least 3.96 nodes per cycle | 3.976 | bench (test=workload) |
 | virus run node rate | at least 3.96 nodes per cycle | 3.995 | bench (test=virus) |
@@ -48,9 +48,9 @@ Closed: the specification, interface and design review documents; the full RTL a
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Partition timing after the second round of the ECO stage, rebuilt on this machine (run partition-eco-9, the hand-off set): hold met at every corner; setup -24.6 ps at SS on 35 endpoints, the write mask pins of the ray store register files in the south-west corner behind long nets from ray control and a chain of four buffers, against the files' early clock. The round's repair met setup at +5.3 ps on estimates of the changed nets, and its whole route from the guides moved every net and took 30 ps, as the first round's did (run rebuild-1). On the machine before this one the same round (run partition-eco-8) met setup and left hold -3.1 ps at FF, from its clock gate balance, which the round now leaves out.
-- Partition slew: sign-off's electrical items pass on the partition rebuilt with the fanout limit and routed before its ECO stage, with the register files' pins bounded at 320 ps (run rebuild-3), so its pending row is removed; the hand-off set after the ECO rounds is not yet built. The last hand-off set (run partition-eco-9) had 38 scan enable pins up to 0.338 ns at SS on one net that a BUFx24 drove to 110 loads, with no fanout limit in the constraints.
-- Partition IR drop: 1.17% on VDD against its 0.4% share, at the ray store register files, each of which the command counts at 5.6 mW (see the IR bullet below). The drop lies below the M6 pins, in the files' 0.12 um M5 straps and their two single V4 cuts at each M4 rail (run partition-ir-1). A grid with M5 and M6 at a 2.7 um pitch and the files' straps at 1.2 um had no overflow at the first global route, but the route of the nets repaired at global route stopped on congestion (GRT-0232) at a 10 ps hold target (run partition-route-4) and at 5 ps (run partition-route-5), so the grid is back as routed. The register file grid of run partition-ir-1 with core strap pairs in the files' clock pin channels and a fanout limit routed clean at first, but the route after the global route's repair stopped on congestion in the pin corner that two channel pairs cross, and centring the register file leaf buffers under strap pairs left 3.04 mV at other clock buffers (run partition-ir-2).
+- Partition timing. Rebuilt from synthesis and routed before its ECO stage (run rebuild-4, whole sign-off on variant `base`): setup met at every corner (+1.1 ps at SS), hold -2.9 ps at FF on 7 scan inputs (7.4 ps in all). The ECO rounds, which repair hold to 5 and 8 ps with a whole route from the guides each, have not run on it. The last hand-off set, after the second round of the ECO stage (run partition-eco-9): hold met at every corner, setup -24.6 ps at SS on 35 endpoints, the write mask pins of the ray store register files behind long nets from ray control; its whole route took 30 ps from the repair's estimates, as the first round's did (run rebuild-1).
+- Partition slew: sign-off's electrical items pass on the partition rebuilt with the fanout limit and routed before its ECO stage, with the register files' pins bounded at 320 ps (runs rebuild-3 and rebuild-4); the hand-off set after the ECO rounds is not yet built. The last hand-off set (run partition-eco-9) had 38 scan enable pins up to 0.338 ns at SS on one net that a BUFx24 drove to 110 loads, with no fanout limit in the constraints.
+- Partition IR drop: 1.68% on VDD and 1.61% on VSS against its 0.4% share on the partition rebuilt with the register file grid (run rebuild-4, routed before its ECO stage), at a clock leaf buffer, `clkbuf_leaf_17_core_clk`, beside the edge cell of a row segment that starts at x = 175.6 um; 29 instances on VDD and 35 on VSS are over 0.4%. The register files, the worst points of the last hand-off set without the file grid (1.17% and 1.06%, run partition-eco-9), now read at most 0.36% and 0.69%, each counted at the command's memory power (see the IR bullet below). With the requirement's memory power, clock buffers far from a via stack were the worst points too (run partition-ir-1). No grid change for such row segments and clock buffers has been tried.
 - The partition is 3.3 times the planned 26,000 cells and over the locked 78,000-cell synthesis bar; the top's own logic is about twice its estimate.
 - The top's hand-off set, its ECO stage's round on the rebuilt top (run top-eco-6): setup met at every corner (+11.5 ps at SS); sign-off SIGNOFF FAIL, open on hold (-5.1 ps at TT on 3 endpoints, -14.3 ps at FF on 4, worst `u_partition_2/node_req_valid` to `u_node_cache.store_count[2][2]`, whose D pin's 36.5 ps of setup slack is under the hold passes' 60 ps reserve), slew (2 pins, 0.330 ns, BUFx2 cells into partition pins that read under the round's threshold before its whole route), port register skew (63.9 ps against 55.6 at SS, 14 of 698, the leaf cut's copies on a parent net), IR drop (2.54% / 2.96%) and levels, and failed on its gate-level runs (a bench check armed too early from one random start, answered by commit fb46d3e; 24 of 24 pass on the same netlist since) and on its record (renewed from this build). The flow now has a fix for each of hold, slew and port register skew, each judged at global route or on the routed database, none yet built (runs top-cts-7, top-eco-6).
 - The earlier top after its ECO stage (run top-eco-3, on the machine before this one, on the partition's views of that time) met setup and had hold -1.6 ps at FF on one endpoint, 17 slew pins up to 0.348 ns, clock slew 116.4 ps on 12 `east_data` pins and port register skew 96.9 ps at SS.
@@ -59,13 +59,13 @@ Open, each listed in `signoff/pending` with its figure:
 - Flat timing across the hierarchy on the top's hand-off set and the partition's (runs top-eco-6, partition-eco-9): setup -28.2 ps at SS (TNS -2,155.0 ps) inside partition 1, the ray store write mask, as the partition's own sign-off finds, met at FF (+292.3 ps) and TT (+205.3 ps); hold -14.1 ps at SS, -28.3 ps at FF and -23.6 ps at TT, worst `u_partition_2/u_control/node_req_valid` to `u_node_cache.store_count[2][2]`, which sign-off reads at -14.3 ps at FF on the partition's timing view. Port budgets count from the top's own registers, as sign-off's do.
 - Surviving mutants: the partition's draw keeps 14, 18, 24 and 27 in all modules and 99, 101, 103 and 109 in control; `make mutant-proofs` proves 14 equivalent and 99, 101, 103 and 109 equivalent in the functional mode from zero registers with node words answering open requests (the specification, section Mutants answered by proof), and 27 only delays an update within the interface's bound. The top's draw keeps the stack pointer's reset value (`make equivalence`) and one clock gate reset term, survivor 95, the change of the partition's survivor 99 in partition 2: a core reset with every slot busy, after which a ray takes slot 24 (the `reset` run), gives the same port trace with and without it, because the registers behind that gate are written before they are read (the specification, section Mutants of the top's draw).
 - The bench reaches odd clock ratios only through `+period_ns` on the core clock; a reset of one domain inside the other's handshake at such ratios is covered by the reset handshake model, not by a bench run.
-- Rebuild: the machine was replaced three times with an empty build folder, and the databases, views and reports of runs rebuild-1, rebuild-2, partition-eco-9, top-route-9 and top-eco-6 are gone; their figures stand in the run records. On a machine of 15 cores and 47 GB the partition was rebuilt from synthesis with the register file grid and the fanout limit, and its global route stage was clean before and after its repair, with setup -0.7 ps at SS on 5 endpoints and hold -0.4 ps at FF on 1 (run rebuild-2). A design-wide slew bound in the partition's flow constraints had left the placer congested and the first global route with 928 overflow, so that bound stands only in the partition's functional sign-off and ECO rounds. `make signoff NUM_CORES=8 TOP_CORES=8 SIGNOFF_CORES=8` took that build up at its detailed route, which ended at 0 violations after eight passes (109 minutes, 32.8 GB) with 0 antenna violations; on its own extraction the routed partition reads setup -10.6 ps at SS on 18 endpoints and hold -2.8 ps at FF on 10, before its ECO stage. On the next machine the same flow gave the same figures at every stage, and the top was built from synthesis beside the partition on the partition's tree step views to a clean global route stage with setup and hold met at both corners, whose route began after the partition's and was stopped by the session's end in its fourth pass (run rebuild-3, commit 917032e). Sign-off's slack, electrical, clocks, routing, parasitics and corners groups on the routed partition before its ECO stage: setup -10.6 ps at SS on 18 endpoints, hold -2.8 ps at FF on 9, and the rest passing (`runs/excerpts/signoff_rtu_partition_rebuild3_base.txt`). The partition's two ECO rounds, its views and sign-off, the top's route on the whole-die abstract, its ECO stage and sign-off follow, about ten hours of flow at these thread counts, of which the four detailed routes of about two hours each cannot run side by side on this machine's memory.
-- The top's stages up to its route now take the partition's views from its tree step, so that the top runs beside the partition's route and ECO rounds; the top's ECO stage, views and sign-off take the hand-off views, and its hold repair there sees the routed partition's clock-to-output. The tree step's abstract left the margin between the partition's core and die open on M1 to M6, where the routed partition has wires on M2 to M6 (run rebuild-3), so every view now blocks each occupied layer over the whole die, and the top is built again when the tree step's views change. The top of run rebuild-3 stands on the old abstract and is not a hand-off candidate.
-- The repair at global route of both levels read the constraints again, which chose other reference registers for the port budgets and left OpenSTA reading freed input delays; the top's stage crashed on it once (run rebuild-3). The stage now keeps the tree step's reference registers. The partition's routed build of run rebuild-3 ran with the second reading, and the partition's stage has not run without it.
-- In the flow but not yet built: the cut of the nets that feed cut leaves (run top-cts-7), the block hold pass's choice of an earlier pin on the path, the top ECO round's 270 ps slew threshold and its split of any data net, the partition's second ECO round's 30 ps setup margin, the top's slew bound at the partitions' and SRAMs' pins (583 such pins over 320 ps on a scratch top's placement without it, 4 with it), the top's views, tried only on that scratch top (run top-views-1), and the scan shift of its twenty chains, run on that scratch top and on the top of run rebuild-3 after its global route stage with the routed partition inside, not on a routed top. No figure exists for the slew at the partitions' pins of the top's last hand-off set (run top-eco-6), since neither level bounded them then. The slew fix's split ran at full size once (run partition-eco-9, one net) and left another net over the limit after the route.
+- Rebuild: the machine has been replaced four times with an empty build folder, and the databases of runs partition-eco-9, top-route-9, top-eco-6 and rebuild-1 to rebuild-3 are gone; their figures stand in the run records. This build (run rebuild-4, flow of commit 0ed71d9) took the partition from synthesis to its routed GDS at eight threads (detailed route 94 minutes, 31.9 GB, 0 router and 0 antenna violations), and the top from synthesis on the partition's tree step views, whose abstract blocks the whole die, to its routed GDS (detailed route 88 minutes at twelve threads, 20.8 GB, 0 router and 0 antenna violations). Still to run: the partition's two ECO rounds, its hand-off views and sign-off, and the top's ECO stage on those views, its views and sign-off; about six hours of flow at these thread counts, of which three detailed routes of 1.5 to 2 hours each cannot run beside each other on this machine's memory.
+- The top's stages up to its route take the partition's views from its tree step, so that the top runs beside the partition's route and ECO rounds; the top's ECO stage, views and sign-off take the hand-off views, and its hold repair there sees the routed partition's clock-to-output. Every view blocks each occupied layer over the whole die, since the routed partition has wires on M2 to M6 in the margin between its core and die (run rebuild-3). On that abstract the top routed to 0 violations in nine passes, and sign-off's routing and LVS pass on it with the routed partition's GDS (run rebuild-4); sign-off's DRC of the merged GDS did not finish within the session, so no DRC figure exists for it yet.
+- The repair at global route of both levels keeps the tree step's port budget reference registers and reads no constraints again: a second reading chose other registers and left OpenSTA reading freed input delays, and the top's stage crashed on it once (run rebuild-3). Without it the partition's stage gave the same figures at SS and hold -0.2 ps at FF against -0.4 (run rebuild-4).
+- Built on the routed top before its ECO stage (run rebuild-4, sign-off on the partition's tree step views): the cut of the nets that feed cut leaves, with which sign-off's clocks group passes, port register skew included, so the top's clocks pending row is removed; the block hold pass's choice of an earlier pin on the path (all 4,128 endpoints that the partitions' outputs reach at 20 ps or more at the global route stage); the slew bound at the partitions' and memories' pins, all 3,564 of which are within it (worst 262.1 ps at SS, a scratch OpenSTA reading on sign-off's database), with 2 top pins over 0.32 ns left for the ECO stage; the scan shift of the top's twenty chains with the routed partition inside, which passes, and its fault case, which fails on exactly chains 6 and 17; and the top's views, written one corner a session from that database (655 pins, the die blocked on every used layer). In the flow but not yet built: the top ECO round's 270 ps slew threshold and its split of any data net, the partition's second ECO round's 30 ps setup margin, and the top's views and scan shift on a hand-off set. The slew fix's split ran at full size once (run partition-eco-9, one net) and left another net over the limit after the route.
 - Every partition timing view written before commit d18ae07 carried the flow's input driving cell, `core_clk` included, which put about 145 ps at SS and 114 ps at FF on the clock-to-output arcs of the partition's tree database (run top-views-1). The top's figures at the partition pins in runs top-route-9 and top-eco-6 rest on such views, and the 15 ps by which flat timing read those paths worse at FF may come from it; it was not measured on a routed level.
 - The hold pass of `flow/common/block_hold.tcl` repeats the selection loop of `flow/common/hold_fix.tcl`, which was left as it is so that the partition's stage inputs keep their content.
-- `make ci` took 40.5 minutes on a clean clone of commit ae7519e at four threads beside the top's detailed route at eight, 36.3 minutes on commit 917032e beside the partition's, and 25 minutes on commit ff6390d beside the partition's ECO round, over the 20 minutes aimed at; synthesis and placement of the partition take most of it, and coverage at both levels adds about three.
+- `make ci` took 19.1 minutes on a clean clone of commit d5b52e9 at four threads beside the partition's detailed route at eight, within the 20 minutes aimed at; the checks that read the placed partition now run in four streams side by side. The run before that change took 28.4 minutes (commit 5d80486, beside both levels' global route stages). Synthesis and placement of the partition take about 17 of the 19 minutes.
 
 ## Use
 
