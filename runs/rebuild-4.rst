@@ -51,22 +51,28 @@ The top's placement and tree step print the same figures as in run rebuild-3 (pl
    detailed route violations by iteration: 22418, 4957, 4266, 356, 53, 41, 33, 33, 0     87.6 min at twelve threads, peak 20.8 GB
    [INFO ANT-0002] Found 0 net violations.
 
+A scratch study read the routed top's DEF (written by ``write_def`` from ``6_final.odb``): of its 1,136,288 signal wire segments and vias, none reaches more than 0.1 um into a partition copy's die; the only ones inside are 1,464 M5 segments that end 0.05 to 0.1 um inside at the partitions' pins on their edges facing the strip. So the top's router kept out of the partitions' margins.
+
 The last violations before the ninth pass were M2 shorts and end-of-line spacing between node bank read data nets at x = 195 to 197 um, y = 160 to 174 um, in the strip between the partitions, not at a partition's edge.
 
 Sign-off of the routed top before its ECO stage, ``signoff run signoff/jodhpur_rtu.toml -D top_variant=base -D partition_views=build/flow/results/asap7/rtu_partition/base -j 8`` in a clone of commit d5b52e9, on the partition's tree step views and its routed GDS of this run:
 
 .. code-block:: text
 
+   SIGNOFF FAIL jodhpur_rtu (not signed off): 22 passed; failed: drc, clocks, record; open: ir, slack, electrical, levels
    PASS  size, placement, structure, crossings, equiv, design, grid, bench, parasitics, corners, macros, coverage,
-         gatesim (24 of 24), power, rtl, exceptions, constrained, sdc, lvs, routing
+         gatesim (24 of 24), power, rtl, exceptions, constrained, sdc, lvs, routing, mutants, goals
    OPEN  electrical  slew over 0.32 ns at SS on 2 pins: u_result_return.east_data[52] D 0.330 ns, _50381_/A 0.322 ns
    OPEN  slack       setup met at every corner; hold met at SS and TT, -13.8 ps at FF on 235 endpoints (1.053 ns in all),
                      worst u_node_cache.u_miss_unit.mshr_index[3][33] to u_node_cache.u_request_fifo.g_entry[3].entry_data[33]
    FAIL  clocks      every clock item passes, port register skew and clock slew included; the group fails only because
                      the pending row for the port register skew of run top-eco-6 has nothing under it, and the row is removed
    OPEN  ir          drop/VDD 2.52 %, drop/VSS 2.93 % against 2 %, at u_partition_0 and u_partition_3, each copy at 93.15 mW
-   not finished      drc and mutants, still running after about 50 minutes when the run was stopped for the session's
-                     end; so the run has no verdict, and no DRC figure exists for the top on the whole-die abstract
+   FAIL  drc         rule M4.W.3: 862 markers, all inside the partitions' dies (304 of 1,520 windows drawn)
+   OPEN  levels      the partition's sign-off report of this build is FAIL
+   FAIL  record      cell area 8,039.3 um2 against the recorded 8,327.2 of run top-eco-6
+
+Every M4.W.3 marker (an M4 vertical width that is an even multiple of its minimum width) lies inside a partition copy's die along its south edge, at partition coordinates x = 4 to 192 um and y = 2.2 to 35.7 um, where the register files' M4 pins are. The partition's GDS holds the register files as empty cells. The partition's own sign-off takes them as their LEF pins and passes DRC on the same GDS, while the top's sign-off lists only the top's SRAMs as black boxes, and its configuration names the register files with their simulation models only. Whether naming their LEF there lets the command take their pins inside a hardened block has not been tried, so the item stays open in the pending list. The top of run top-eco-6 passed DRC on its own draw of windows.
 
 The result lines are ``runs/excerpts/signoff_jodhpur_rtu_rebuild4_base.txt``. The hold misses are the ones that the top's ECO stage repairs (8 ps target); the tree step's views of the partition give a clock-to-output that the routed partition's views will change.
 
@@ -92,4 +98,4 @@ Commit 2e4df9f puts the leaf cut's and the parent net cut's buffer copies and re
 Not run
 -------
 
-The ECO stages of both levels, their hand-off views and the top's sign-off on a hand-off set; the partition's views from its routed database; the end of the top's DRC and mutants groups; flat timing and the two-level IR sum on this build. A KLayout or odb count of the top's wires inside the partitions' dies was started in a scratch script and gave no usable figure (its wire iteration read only 221 shapes), so only the clean route stands for the whole-die abstract.
+The ECO stages of both levels, their hand-off views and the top's sign-off on a hand-off set; the partition's views from its routed database; flat timing and the two-level IR sum on this build.

@@ -55,4 +55,4 @@ top-views-1,jodhpur_rtu,d18ae07,"scratch top placed on the placed partition's vi
 rebuild-3p,rtu_partition,3498a85,"from synthesis, 8 threads, to a routed GDS (8 passes, 127.7 min, 32.5 GB, 0 antenna), every printed figure as in rebuild-2b; tree step views for the top; no ECO stage",-10.6 (routed and extracted; sign-off),-125.2 (sign-off: 0.1252 ns in all),"-2.8 at FF (routed and extracted; sign-off)","0 (717,962 um)",0 router violations,12642.1,94034,56.2
 rebuild-3t,jodhpur_rtu,917032e,"from synthesis beside the partition on its tree step views (6 threads to the global route stage, 8 for the route), on the abstract that left the partitions' margins open; the first global route stage crashed in repair_timing (freed input delays) and passed when run again; no ECO stage",+2.5 (global route stage),not recorded,"+16.0 / +3.5 (global route stage)",0 (first route and after the repair),"route stopped in its fourth pass (4,587 after the third)",6271.7,40193,81.1
 rebuild-4p,rtu_partition,0ed71d9,"from synthesis, 8 threads, to a routed GDS (8 passes, 93.8 min, 31.9 GB, 0 antenna), global route repair without a second reading of the constraints; whole sign-off on variant base (SIGNOFF FAIL on record only; open on size, ir, slack); tree step views for the top; no ECO stage",+1.1 (sign-off),0.0 (sign-off),"met / -2.9 (sign-off; 7 endpoints at FF)","0 (717,962 um)",0 router violations; sign-off DRC PASS,14406 (sign-off),94034,56.2
-rebuild-4t,jodhpur_rtu,0ed71d9,"from synthesis on the partition's whole-die tree step views (6 threads to the global route stage, 12 for the route; 9 passes, 87.6 min, 20.8 GB, 0 antenna); sign-off on variant base stopped with drc and mutants unfinished; scan shift of the routed top; top views from the routed database; no ECO stage",met (sign-off),0.0 (sign-off),"met / -13.8 (sign-off; 235 endpoints at FF)","0 (822,084 um)","0 router violations; sign-off routing and LVS PASS, DRC not finished",not recorded,40193,81.1
+rebuild-4t,jodhpur_rtu,0ed71d9,"from synthesis on the partition's whole-die tree step views (6 threads to the global route stage, 12 for the route; 9 passes, 87.6 min, 20.8 GB, 0 antenna); whole sign-off on variant base (SIGNOFF FAIL on drc, clocks and record; open on ir, slack, electrical, levels); scan shift of the routed top; top views from the routed database; no ECO stage",met (sign-off),0.0 (sign-off),"met / -13.8 (sign-off; 235 endpoints at FF)","0 (822,084 um)","0 router violations; sign-off routing and LVS PASS, DRC FAIL (862 M4.W.3 markers inside the partitions)",8039.3 (sign-off),40193,81.1

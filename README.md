@@ -36,7 +36,7 @@ Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`) wi
 | protocol models | no error | fill protocol, lookup pipeline and reset handshake models pass, each planted fault caught | `make model` |
 | four-state run | no control output unknown after reset | 0 unknowns in 1,252 core and 1,112 fabric samples, as written and in mux form | `make xcheck` |
 | static IR drop at 1.25 times virus power | 3% shared: 0.4% partition, 2.0% top at the virus run's own power | partition 1.17% on VDD and 1.06% on VSS at the virus run's power, at the ray store register files (partition-eco-9, the same figures since partition-eco-7); top 2.54% on VDD and 2.96% on VSS at the partitions' supply pins, each copy counted at its own run's 93.62 mW, before and after the ECO stage (top-route-9, top-eco-6); sum at 1.25 times 4.63% on VDD and 5.02% on VSS against 3% (`make ir-sum` on top-eco-6 and partition-eco-9). The command adds the locked SRAM power to the power that the kit's Liberty gives each memory, where the requirements give the SRAM power for IR as those figures alone; with the requirement's figures the project's own analyses read 0.58% in the partition (a BUFx24 clock buffer; 0.12% at the register files) and 1.32% on VDD and 1.56% on VSS at the top. Earlier top figures: 2.27% and 2.46% with the partitions counted at 0 W (top-route-8), 3.73% and 4.04% with the old M8/M9 straps (top-eco-3) | partition-eco-9 (sign-off), top-eco-6 (sign-off), top-route-9 (sign-off), partition-ir-1, top-ir-1, top-route-8 (sign-off), top-eco-3 (sign-off) |
-| routing, DRC, LVS | sign-off | partition: 0 router violations after six passes (1 h 18 min on ten threads), antenna 0, and again 0 after the ECO stage's whole route from the guides (seven passes, 73.8 min on ten threads, partition-eco-7), sign-off routing and LVS PASS, sign-off DRC PASS; after the second round's whole route 0 router violations (eight passes, 85.2 min), sign-off LVS and DRC PASS, and sign-off routing FAIL on one M4 corner spacing at the north edge, a rule the router does not check (partition-eco-8); rebuilt, 0 router violations after eight passes (78.1 min) and sign-off routing, LVS and DRC PASS (partition-eco-9); top: 0 router violations and 0 antenna after the ECO stage's whole route from the guides (nine passes, 83 min on eight threads, top-eco-2) and again after the second round's incremental route (five passes, 43 min, top-eco-3), where the first route had stopped by an iteration limit with 14 violations in the crossbar gap (top-route-7; 4,623 on the old bank row, top-route-5); sign-off's routing and LVS items pass on it; sign-off DRC PASS on the 304 of the die's 1,520 windows that its deck samples, with the markers of the rules that stock blocks break too left unjudged, as the command does; rebuilt with the new tree and grid, the top's first route ends at 0 violations after eight passes (83.6 min on eight threads), and sign-off routing, LVS and DRC PASS on it (top-route-8); rebuilt on the partition's hand-off views, 0 violations after nine passes (87.0 min on eight threads) and sign-off routing PASS (top-route-9; DRC and LVS not run); its ECO stage's round routed every net again from the guides to 0 violations (twelve passes, 107.2 min on eight threads), and sign-off routing, LVS and DRC PASS on it (top-eco-6, the hand-off set) | partition-eco-9, partition-eco-8, partition-eco-7, top-eco-3, top-eco-2, top-route-7, top-route-8, top-route-9, top-eco-6 |
+| routing, DRC, LVS | sign-off | rebuilt on this machine (rebuild-4, before the ECO stages): partition 0 router and 0 antenna violations, sign-off routing, DRC and LVS PASS; top on the whole-die abstract 0 router and 0 antenna violations, sign-off routing and LVS PASS, DRC FAIL on 862 M4.W.3 markers inside the partitions at their register files' pins (pending row jodhpur_rtu:drc). Earlier: partition: 0 router violations after six passes (1 h 18 min on ten threads), antenna 0, and again 0 after the ECO stage's whole route from the guides (seven passes, 73.8 min on ten threads, partition-eco-7), sign-off routing and LVS PASS, sign-off DRC PASS; after the second round's whole route 0 router violations (eight passes, 85.2 min), sign-off LVS and DRC PASS, and sign-off routing FAIL on one M4 corner spacing at the north edge, a rule the router does not check (partition-eco-8); rebuilt, 0 router violations after eight passes (78.1 min) and sign-off routing, LVS and DRC PASS (partition-eco-9); top: 0 router violations and 0 antenna after the ECO stage's whole route from the guides (nine passes, 83 min on eight threads, top-eco-2) and again after the second round's incremental route (five passes, 43 min, top-eco-3), where the first route had stopped by an iteration limit with 14 violations in the crossbar gap (top-route-7; 4,623 on the old bank row, top-route-5); sign-off's routing and LVS items pass on it; sign-off DRC PASS on the 304 of the die's 1,520 windows that its deck samples, with the markers of the rules that stock blocks break too left unjudged, as the command does; rebuilt with the new tree and grid, the top's first route ends at 0 violations after eight passes (83.6 min on eight threads), and sign-off routing, LVS and DRC PASS on it (top-route-8); rebuilt on the partition's hand-off views, 0 violations after nine passes (87.0 min on eight threads) and sign-off routing PASS (top-route-9; DRC and LVS not run); its ECO stage's round routed every net again from the guides to 0 violations (twelve passes, 107.2 min on eight threads), and sign-off routing, LVS and DRC PASS on it (top-eco-6, the hand-off set) | rebuild-4, partition-eco-9, partition-eco-8, partition-eco-7, top-eco-3, top-eco-2, top-route-7, top-route-8, top-route-9, top-eco-6 |
 | netlist against RTL | equivalent | partition: equivalence, RTL and gate-level checks pass on the routed netlist after the ECO stage (scan held off), and the bench passes on it from random starts, after both rounds, and again on the rebuilt hand-off set; top: equivalence and RTL checks pass on the hand-off set, and its gate-level runs failed in every test from the third random start on a bench check in partition 2's ray control, armed by a single low reset edge that the random start of the reset registers gives while the top's logic is still unreset (12 of 24); with the check armed by two edges in a row, the same netlist passes 24 of 24 (`signoff run --only gatesim`) | partition-eco-7, partition-eco-8, partition-eco-9, top-eco-6 (sign-off) |
 | flat timing | sign-off | both levels' routed netlists and SPEFs after their ECO stages, four partition copies, 500,162 instances, port budgets counted from the top's own 7,749 `core_clk` registers as at sign-off, where the partitions are blocks: setup -6.3 ps at SS (TNS -56.6 ps, inside partition 1: register file write data, as the partition's own sign-off finds), +278.1 ps at FF, +217.2 ps at TT; hold -10.1 ps at SS, -8.9 ps at FF and -10.7 ps at TT, all on the partition's scan inputs between clock gate branches, as its own sign-off finds. Before the ECO stages the paths from the partitions' outputs read 14.6 ps worse here than sign-off read them on the partition's view (-33.1 against -18.5 ps at FF, top-route-7 with partition-route-3); with their 20 ps target they are no longer among the worst. Counted over all 59,365 registers, the partitions' included, the mean of `core_clk` read 547.5 ps against 642.8 ps at SS (`make flat-timing FLAT_PARASITICS=spef`). The top of run top-route-8, routed before any ECO round, with the partition's hand-off set (508,333 instances): setup -28.2 ps at SS inside partition 1 (the ray store write mask, as the partition's sign-off finds), met at FF and TT; hold -44.4 ps at SS, -41.4 ps at FF and -42.0 ps at TT on paths from the partitions' outputs. The top rebuilt on the hand-off views (top-route-9, before its ECO stage; 510,942 instances): setup the same, hold -14.0 ps at SS, -28.2 ps at FF and -23.4 ps at TT, worst from `u_partition_2/u_control/node_req_valid`. After its ECO stage's round, the hand-off set (top-eco-6; 513,406 instances): setup -28.2 ps at SS inside partition 1, +292.3 ps at FF, +205.3 ps at TT; hold -14.1 ps at SS, -28.3 ps at FF and -23.6 ps at TT, on the same path, which sign-off reads at -14.3 ps at FF on the partition's view | top-eco-3 with partition-eco-7, top-route-8, top-route-9 and top-eco-6 with partition-eco-9 |
 
@@ -52,7 +52,7 @@ Open, each listed in `signoff/pending` with its figure:
 - Partition slew: sign-off's electrical items pass on the partition rebuilt with the fanout limit and routed before its ECO stage, with the register files' pins bounded at 320 ps (runs rebuild-3 and rebuild-4); the hand-off set after the ECO rounds is not yet built. The last hand-off set (run partition-eco-9) had 38 scan enable pins up to 0.338 ns at SS on one net that a BUFx24 drove to 110 loads, with no fanout limit in the constraints.
 - Partition IR drop: 1.68% on VDD and 1.61% on VSS against its 0.4% share on the partition rebuilt with the register file grid (run rebuild-4, routed before its ECO stage), at a clock leaf buffer, `clkbuf_leaf_17_core_clk`, beside the edge cell of a row segment that starts at x = 175.6 um; 29 instances on VDD and 35 on VSS are over 0.4%. The register files, the worst points of the last hand-off set without the file grid (1.17% and 1.06%, run partition-eco-9), now read at most 0.36% and 0.69%, each counted at the command's memory power (see the IR bullet below). With the requirement's memory power, clock buffers far from a via stack were the worst points too (run partition-ir-1). No grid change for such row segments and clock buffers has been tried.
 - The partition is 3.3 times the planned 26,000 cells and over the locked 78,000-cell synthesis bar; the top's own logic is about twice its estimate.
-- The top's hand-off set, its ECO stage's round on the rebuilt top (run top-eco-6): setup met at every corner (+11.5 ps at SS); sign-off SIGNOFF FAIL, open on hold (-5.1 ps at TT on 3 endpoints, -14.3 ps at FF on 4, worst `u_partition_2/node_req_valid` to `u_node_cache.store_count[2][2]`, whose D pin's 36.5 ps of setup slack is under the hold passes' 60 ps reserve), slew (2 pins, 0.330 ns, BUFx2 cells into partition pins that read under the round's threshold before its whole route), port register skew (63.9 ps against 55.6 at SS, 14 of 698, the leaf cut's copies on a parent net), IR drop (2.54% / 2.96%) and levels, and failed on its gate-level runs (a bench check armed too early from one random start, answered by commit fb46d3e; 24 of 24 pass on the same netlist since) and on its record (renewed from this build). The flow now has a fix for each of hold, slew and port register skew, each judged at global route or on the routed database, none yet built (runs top-cts-7, top-eco-6).
+- The top's hand-off set, its ECO stage's round on the rebuilt top (run top-eco-6): setup met at every corner (+11.5 ps at SS); sign-off SIGNOFF FAIL, open on hold (-5.1 ps at TT on 3 endpoints, -14.3 ps at FF on 4, worst `u_partition_2/node_req_valid` to `u_node_cache.store_count[2][2]`, whose D pin's 36.5 ps of setup slack is under the hold passes' 60 ps reserve), slew (2 pins, 0.330 ns, BUFx2 cells into partition pins that read under the round's threshold before its whole route), port register skew (63.9 ps against 55.6 at SS, 14 of 698, the leaf cut's copies on a parent net), IR drop (2.54% / 2.96%) and levels, and failed on its gate-level runs (a bench check armed too early from one random start, answered by commit fb46d3e; 24 of 24 pass on the same netlist since) and on its record (renewed from this build). The port register skew fix (the cut of the nets that feed cut leaves) is built on the routed top before its ECO stage, where sign-off's clocks group passes (run rebuild-4); the ECO stage's hold and slew fixes are not yet built on it.
 - The earlier top after its ECO stage (run top-eco-3, on the machine before this one, on the partition's views of that time) met setup and had hold -1.6 ps at FF on one endpoint, 17 slew pins up to 0.348 ns, clock slew 116.4 ps on 12 `east_data` pins and port register skew 96.9 ps at SS.
 - IR drop and the locked SRAM power: the command adds `power.macro_mw` to the power that the kit's Liberty gives each memory at the virus run (2.42 mW for each fakeram7, 4.84 mW for each register file), so that a tag RAM draws 3.05 mW and a ray store file 5.6 mW, where the requirements give the SRAM power for IR as 0.5 and 0.6 mW. The limit is the specification's and stays as it is. The project's own analyses with the requirement's figures (runs partition-ir-1, top-ir-1): the partition's worst point is then a BUFx24 clock buffer at 0.58% (over its 0.4%; the register files read 0.12%), and the top reads 1.32% on VDD and 1.56% on VSS, within its 2.0%; the two would add to about 2.4% and 2.7% at 1.25 times the virus power, an estimate, against 3%. A grid of three 0.216 um M5 strap pairs over each register file took the files from 8.17 to 1.77 mV with the command's power and left the global route as it was; it is not yet built (run partition-ir-1).
 - The two levels' IR drops as the command counts them add to 4.63% on VDD and 5.02% on VSS at 1.25 times the virus power, against 3% (`make ir-sum` on runs partition-eco-9 and top-eco-6).
@@ -60,7 +60,7 @@ Open, each listed in `signoff/pending` with its figure:
 - Surviving mutants: the partition's draw keeps 14, 18, 24 and 27 in all modules and 99, 101, 103 and 109 in control; `make mutant-proofs` proves 14 equivalent and 99, 101, 103 and 109 equivalent in the functional mode from zero registers with node words answering open requests (the specification, section Mutants answered by proof), and 27 only delays an update within the interface's bound. The top's draw keeps the stack pointer's reset value (`make equivalence`) and one clock gate reset term, survivor 95, the change of the partition's survivor 99 in partition 2: a core reset with every slot busy, after which a ray takes slot 24 (the `reset` run), gives the same port trace with and without it, because the registers behind that gate are written before they are read (the specification, section Mutants of the top's draw).
 - The bench reaches odd clock ratios only through `+period_ns` on the core clock; a reset of one domain inside the other's handshake at such ratios is covered by the reset handshake model, not by a bench run.
 - Rebuild: the machine has been replaced four times with an empty build folder, and the databases of runs partition-eco-9, top-route-9, top-eco-6 and rebuild-1 to rebuild-3 are gone; their figures stand in the run records. This build (run rebuild-4, flow of commit 0ed71d9) took the partition from synthesis to its routed GDS at eight threads (detailed route 94 minutes, 31.9 GB, 0 router and 0 antenna violations), and the top from synthesis on the partition's tree step views, whose abstract blocks the whole die, to its routed GDS (detailed route 88 minutes at twelve threads, 20.8 GB, 0 router and 0 antenna violations). Still to run: the partition's two ECO rounds, its hand-off views and sign-off, and the top's ECO stage on those views, its views and sign-off; about six hours of flow at these thread counts, of which three detailed routes of 1.5 to 2 hours each cannot run beside each other on this machine's memory.
-- The top's stages up to its route take the partition's views from its tree step, so that the top runs beside the partition's route and ECO rounds; the top's ECO stage, views and sign-off take the hand-off views, and its hold repair there sees the routed partition's clock-to-output. Every view blocks each occupied layer over the whole die, since the routed partition has wires on M2 to M6 in the margin between its core and die (run rebuild-3). On that abstract the top routed to 0 violations in nine passes, and sign-off's routing and LVS pass on it with the routed partition's GDS (run rebuild-4); sign-off's DRC of the merged GDS did not finish within the session, so no DRC figure exists for it yet.
+- The top's stages up to its route take the partition's views from its tree step, so that the top runs beside the partition's route and ECO rounds; the top's ECO stage, views and sign-off take the hand-off views, and its hold repair there sees the routed partition's clock-to-output. Every view blocks each occupied layer over the whole die, since the routed partition has wires on M2 to M6 in the margin between its core and die (run rebuild-3). On that abstract the top routed to 0 violations in nine passes with no wire more than 0.1 um inside a partition's die (a scratch reading of its DEF), and sign-off's routing and LVS pass on it with the routed partition's GDS (run rebuild-4); sign-off's DRC of the merged GDS fails on 862 markers of rule M4.W.3, all inside the partitions' dies at their register files' M4 pins, which the partition's own DRC of the same GDS passes with the register files taken as their LEF pins (pending row jodhpur_rtu:drc).
 - The repair at global route of both levels keeps the tree step's port budget reference registers and reads no constraints again: a second reading chose other registers and left OpenSTA reading freed input delays, and the top's stage crashed on it once (run rebuild-3). Without it the partition's stage gave the same figures at SS and hold -0.2 ps at FF against -0.4 (run rebuild-4).
 - Built on the routed top before its ECO stage (run rebuild-4, sign-off on the partition's tree step views): the cut of the nets that feed cut leaves, with which sign-off's clocks group passes, port register skew included, so the top's clocks pending row is removed; the block hold pass's choice of an earlier pin on the path (all 4,128 endpoints that the partitions' outputs reach at 20 ps or more at the global route stage); the slew bound at the partitions' and memories' pins, all 3,564 of which are within it (worst 262.1 ps at SS, a scratch OpenSTA reading on sign-off's database), with 2 top pins over 0.32 ns left for the ECO stage; the scan shift of the top's twenty chains with the routed partition inside, which passes, and its fault case, which fails on exactly chains 6 and 17; and the top's views, written one corner a session from that database (655 pins, the die blocked on every used layer). In the flow but not yet built: the top ECO round's 270 ps slew threshold and its split of any data net, the partition's second ECO round's 30 ps setup margin, and the top's views and scan shift on a hand-off set. The slew fix's split ran at full size once (run partition-eco-9, one net) and left another net over the limit after the route.
 - Every partition timing view written before commit d18ae07 carried the flow's input driving cell, `core_clk` included, which put about 145 ps at SS and 114 ps at FF on the clock-to-output arcs of the partition's tree database (run top-views-1). The top's figures at the partition pins in runs top-route-9 and top-eco-6 rest on such views, and the 15 ps by which flat timing read those paths worse at FF may come from it; it was not measured on a routed level.
