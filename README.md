@@ -65,7 +65,7 @@ Open, each listed in `signoff/pending` with its figure:
 - Built on the routed top before its ECO stage (run rebuild-4, sign-off on the partition's tree step views): the cut of the nets that feed cut leaves, with which sign-off's clocks group passes, port register skew included, so the top's clocks pending row is removed; the block hold pass's choice of an earlier pin on the path (all 4,128 endpoints that the partitions' outputs reach at 20 ps or more at the global route stage); the slew bound at the partitions' and memories' pins, all 3,564 of which are within it (worst 262.1 ps at SS, a scratch OpenSTA reading on sign-off's database), with 2 top pins over 0.32 ns left for the ECO stage; the scan shift of the top's twenty chains with the routed partition inside, which passes, and its fault case, which fails on exactly chains 6 and 17; and the top's views, written one corner a session from that database (655 pins, the die blocked on every used layer). In the flow but not yet built: the top ECO round's 270 ps slew threshold and its split of any data net, the partition's second ECO round's 30 ps setup margin, and the top's views and scan shift on a hand-off set. The slew fix's split ran at full size once (run partition-eco-9, one net) and left another net over the limit after the route.
 - Every partition timing view written before commit d18ae07 carried the flow's input driving cell, `core_clk` included, which put about 145 ps at SS and 114 ps at FF on the clock-to-output arcs of the partition's tree database (run top-views-1). The top's figures at the partition pins in runs top-route-9 and top-eco-6 rest on such views, and the 15 ps by which flat timing read those paths worse at FF may come from it; it was not measured on a routed level.
 - The hold pass of `flow/common/block_hold.tcl` repeats the selection loop of `flow/common/hold_fix.tcl`, which was left as it is so that the partition's stage inputs keep their content.
-- `make ci` took 19.1 minutes on a clean clone of commit d5b52e9 at four threads beside the partition's detailed route at eight, within the 20 minutes aimed at; the checks that read the placed partition now run in four streams side by side. The run before that change took 28.4 minutes (commit 5d80486, beside both levels' global route stages). Synthesis and placement of the partition take about 17 of the 19 minutes.
+- `make ci` took 19.1 minutes on a clean clone of commit d5b52e9 at four threads beside the partition's detailed route at eight, within the 20 minutes aimed at, and 26.8 minutes on commit e2bac3f beside a whole sign-off of the top at eight jobs; the checks that read the placed partition now run in four streams side by side. The run before that change took 28.4 minutes (commit 5d80486, beside both levels' global route stages). Synthesis and placement of the partition take about 17 of the 19 minutes.
 
 ## Use
 
