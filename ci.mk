@@ -27,6 +27,7 @@ ci-placed-checks:
 	$(MAKE) -j1 check-vt-share-partition VT_PARTITION_ODB=$(PARTITION_RESULTS)/3_place.odb
 	$(MAKE) -j1 clock-report-fault
 	$(MAKE) -j1 ir-sum-cases ir-sum-fault
+	$(MAKE) -j1 check-pin-markers-cases check-pin-markers-fault
 
 # function
 ci-bench:

@@ -11,7 +11,7 @@ CHECK_OPENROAD = openroad -exit -no_init -no_splash
         check-vt-share-top check-vt-share-fault clock-report clock-report-fault flat-netlists flat-timing \
         flat-timing-fault ir-sum ir-sum-cases ir-sum-fault
 
-checks: check-top-floorplan check-vt-share clock-report flat-timing ir-sum
+checks: check-top-floorplan check-vt-share clock-report flat-timing ir-sum check-pin-markers
 
 # top floorplan
 FLOORPLAN_TOP_ODB ?= $(CHECKS_TOP_RESULTS)/3_place.odb
@@ -157,3 +157,40 @@ ir-sum-fault:
 	grep -q "^FAIL drop/VDD:" $(CHECKS_FAULT)/ir_sum_fail.rpt
 	tail -1 $(CHECKS_FAULT)/ir_sum_fail.rpt | grep -q "ir sum check: FAIL"
 	@echo "ir sum check fails on drops over 3%, as it must"
+
+# DRC markers of the top on the register files' pins inside the partition copies
+# The partition's GDS holds the kit's register files as empty cells, and the command takes a memory as its
+# LEF pins only where the memory is placed at the level it judges. The check maps each marker of a rule that
+# the top's DRC fails into every partition copy and looks for it on a register file's pin boxes.
+PIN_MARKERS_RUN ?= $(CURDIR)/build/signoff/jodhpur_rtu
+PIN_MARKERS_BLOCK_ODB ?= $(CHECKS_PARTITION_FINAL)/6_final.odb
+PIN_MARKERS_TOP_ODB ?= $(CHECKS_TOP_RESULTS)/6_final.odb
+PIN_MARKERS_CASES := $(CURDIR)/tests/cases/pin_markers
+PIN_MARKERS = scripts/check_pin_markers.py --layer M4
+
+.PHONY: check-pin-markers check-pin-markers-cases check-pin-markers-fault
+
+check-pin-markers:
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/pin_markers.rpt $(CHECKS)/memory_pins.txt $(CHECKS)/partition_copies.txt
+	CHECK_ODB=$(PIN_MARKERS_BLOCK_ODB) CHECK_MODE=block CHECK_LAYER=M4 CHECK_OUT=$(CHECKS)/memory_pins.txt \
+	  $(CHECK_OPENROAD) scripts/dump_macro_pins.tcl
+	CHECK_ODB=$(PIN_MARKERS_TOP_ODB) CHECK_MODE=top CHECK_MASTER=rtu_partition CHECK_OUT=$(CHECKS)/partition_copies.txt \
+	  $(CHECK_OPENROAD) scripts/dump_macro_pins.tcl
+	$(PIN_MARKERS) --report $(PIN_MARKERS_RUN)/report.json --violations $(PIN_MARKERS_RUN)/drc/violations.txt \
+	  --block $(CHECKS)/memory_pins.txt --top $(CHECKS)/partition_copies.txt | tee $(CHECKS)/pin_markers.rpt
+	tail -1 $(CHECKS)/pin_markers.rpt | grep -q "pin marker check: PASS"
+
+check-pin-markers-cases:
+	$(PIN_MARKERS) --report $(PIN_MARKERS_CASES)/pass/report.json --violations $(PIN_MARKERS_CASES)/pass/violations.txt \
+	  --block $(PIN_MARKERS_CASES)/block.txt --top $(PIN_MARKERS_CASES)/top.txt
+
+# a marker in the strip between the copies must fail the check
+check-pin-markers-fault:
+	mkdir -p $(CHECKS_FAULT)
+	rm -f $(CHECKS_FAULT)/pin_markers_fail.rpt
+	-$(PIN_MARKERS) --report $(PIN_MARKERS_CASES)/fail/report.json --violations $(PIN_MARKERS_CASES)/fail/violations.txt \
+	  --block $(PIN_MARKERS_CASES)/block.txt --top $(PIN_MARKERS_CASES)/top.txt > $(CHECKS_FAULT)/pin_markers_fail.rpt
+	grep -q "^unexplained: M4.W.3 at (22.500, 4.000)" $(CHECKS_FAULT)/pin_markers_fail.rpt
+	tail -1 $(CHECKS_FAULT)/pin_markers_fail.rpt | grep -q "pin marker check: FAIL"
+	@echo "pin marker check fails on a marker off the register files' pins, as it must"
