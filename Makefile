@@ -9,7 +9,7 @@ PARTITION_CONFIG := $(CURDIR)/flow/rtu_partition/config.mk
 PARTITION_RESULTS := $(BUILD)/results/asap7/rtu_partition/base
 PARTITION_REPORTS := $(BUILD)/reports/asap7/rtu_partition/base
 PARTITION_LOGS := $(BUILD)/logs/asap7/rtu_partition/base
-# the hand-off set: the routed partition after the second round of its ECO stage (flow/eco.mk)
+# the hand-off set: the routed partition after its ECO stage's round (variant eco2, flow/eco.mk)
 PARTITION_FINAL := $(BUILD)/results/asap7/rtu_partition/eco2
 
 # the platform assigns DONT_USE_CELLS outright, so the list is passed on the command line

@@ -2,7 +2,7 @@ include = ["signoff/jodhpur_rtu.limits.toml", "flow/jodhpur_rtu/power_sources.to
 design = "designs/jodhpur_rtu.json"
 patience = 4
 
-# the partition's hand-off views: the routed partition after the second round of its ECO stage
+# the partition's hand-off views: the routed partition after its ECO stage's round (variant eco2)
 # the top's hand-off set is the routed top after its ECO stage; -D top_variant=base judges the route before it
 [vars]
 partition_views = "build/flow/results/asap7/rtu_partition/eco2"

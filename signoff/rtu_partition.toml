@@ -7,8 +7,8 @@ patience = 4
 from_ns = "virus_window_start_ns"
 to_ns = "virus_window_end_ns"
 
-# the hand-off set is the second round of the ECO stage; -D variant=eco or base judges the first round or the
-# routed database before it
+# the hand-off set is the ECO stage's round (variant eco2); -D variant=base judges the routed database before it,
+# and -D variant=eco the first round of the stage as it was built until run rebuild-4
 [vars]
 variant = "eco2"
 

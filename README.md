@@ -76,7 +76,7 @@ Test command: `make ci`
 | `make ci` | what CI runs: sign-off of lock, design, bench and coverage at both levels, mutants, the protocol models, the four-state run, the partition flow through placement with its log and floorplan checks, the netlist scan shift, the cheap own checks with their fault cases, and early sign-off of the placed partition and the synthesised top |
 | `make signoff` | every level from a clean checkout: the partition to GDS and its hand-off views, sign-off of the partition, the top to GDS on those views, sign-off of the top, the top's hand-off views, the scan shift of every chain of both levels, then the project's own checks on the final databases |
 | `make partition-place`, `partition-cts`, `partition-grt`, `partition-route`, `partition-final` | the partition's flow stage by stage, a database saved after each |
-| `make partition-eco`, `make partition-eco-2` | the ECO stage on the routed partition (flow variant `eco`), and a second round on it, timed on the first round's extraction, with the slew fix and without the clock gate balance (variant `eco2`, the hand-off set) |
+| `make partition-eco-2`, `make partition-eco` | the ECO stage's round on the routed partition, with the slew fix and without the clock gate balance (flow variant `eco2`, the hand-off set); `make partition-eco` is the first round of the two that the stage took until run rebuild-4 (variant `eco`, with the clock gate balance), on which `ECO2_SOURCE=eco` runs the hand-off round as before |
 | `make top-eco` | the same stage on the routed top in one round with the slew fix and a whole route from the guides (flow variant `eco`, the hand-off set, which sign-off reads) |
 | `make partition-views`, `make top-views` | each level's abstract and its slow, fast and typical timing views from its hand-off set, one corner a session (`make top-views-placed` writes the top's from its placement, to try them before the route) |
 | `make partition-abstract` | the partition's abstract and timing views from its tree step, for the top's stages up to its route |
@@ -85,7 +85,7 @@ Test command: `make ci`
 | `make model` | the Murphi models of the fill protocol, the reset handshake and the lookup pipeline, with their planted faults |
 | `make mutant-proofs` | the z3 induction proofs of the partition's surviving mutants, with `mutant-proofs-fault` (about 23 minutes at `-j2`) |
 | `make xcheck`, `make scan-shift`, `make scan-shift-top` | the four-state Icarus run of the top, the netlist-level scan shift of the partition, and that of the top's twenty chains with the partition's netlist inside it, whose fault case runs with it (each with a `-fault` target or case) |
-| `make checks` | the own physical checks: top floorplan, SLVT share, clock insertion and skew, flat timing across the hierarchy, the two-level IR sum (each with a `-fault` target) |
+| `make checks` | the own physical checks: top floorplan, SLVT share, clock insertion and skew, flat timing across the hierarchy, the two-level IR sum, and the top's DRC markers on the register files' pins inside the partitions (`check-pin-markers`, which stands in for sign-off's DRC there; each with a `-fault` target) |
 
 ## Tools
 
