@@ -56,3 +56,6 @@ rebuild-3p,rtu_partition,3498a85,"from synthesis, 8 threads, to a routed GDS (8 
 rebuild-3t,jodhpur_rtu,917032e,"from synthesis beside the partition on its tree step views (6 threads to the global route stage, 8 for the route), on the abstract that left the partitions' margins open; the first global route stage crashed in repair_timing (freed input delays) and passed when run again; no ECO stage",+2.5 (global route stage),not recorded,"+16.0 / +3.5 (global route stage)",0 (first route and after the repair),"route stopped in its fourth pass (4,587 after the third)",6271.7,40193,81.1
 rebuild-4p,rtu_partition,0ed71d9,"from synthesis, 8 threads, to a routed GDS (8 passes, 93.8 min, 31.9 GB, 0 antenna), global route repair without a second reading of the constraints; whole sign-off on variant base (SIGNOFF FAIL on record only; open on size, ir, slack); tree step views for the top; no ECO stage",+1.1 (sign-off),0.0 (sign-off),"met / -2.9 (sign-off; 7 endpoints at FF)","0 (717,962 um)",0 router violations; sign-off DRC PASS,14406 (sign-off),94034,56.2
 rebuild-4t,jodhpur_rtu,0ed71d9,"from synthesis on the partition's whole-die tree step views (6 threads to the global route stage, 12 for the route; 9 passes, 87.6 min, 20.8 GB, 0 antenna); whole sign-off on variant base (SIGNOFF FAIL on drc, clocks and record; open on ir, slack, electrical, levels); scan shift of the routed top; top views from the routed database; no ECO stage",met (sign-off),0.0 (sign-off),"met / -13.8 (sign-off; 235 endpoints at FF)","0 (822,084 um)","0 router violations; sign-off routing and LVS PASS, DRC FAIL (862 M4.W.3 markers inside the partitions)",8039.3 (sign-off),40193,81.1
+drc-pins-1,jodhpur_rtu,4ef66ce,"DRC group alone on run rebuild-4's routed top with the register files' LEF named in the top's configuration (no change: 862 M4.W.3 markers); make check-pin-markers finds all 862 on the register files' M4 supply bars inside the partition copies",not run,not run,not run,not run,"862 M4.W.3 (sign-off DRC), all on register file pins",not recorded,not recorded,not recorded
+partition-eco-10,rtu_partition,11e9f3e (flow); c1cf1f7 (sign-off),"ECO stage's one round (variant eco2) on run rebuild-4's routed partition at ten threads, whole route from the guides (6 passes, 84.5 min, 36.2 GB, 0 antenna), views; whole sign-off with --record (SIGNOFF OPEN on size and ir, 24 groups passing); scan shift",+14.1 (sign-off),0.0,"+17.5 / +2.9 (sign-off)",not recorded,0 router violations; sign-off DRC PASS,14513.1 (sign-off),not recorded,not recorded
+top-eco-7,jodhpur_rtu,f63ab58 (flow); c1cf1f7 and ffadba1 (sign-off),"ECO round on run rebuild-4's routed top on run partition-eco-10's views at twelve threads, whole route from the guides (8 passes, 63.4 min, 22.9 GB, 0 antenna), views; whole sign-off with --record (SIGNOFF FAIL on slack and clocks, open on ir, drc, electrical, levels) and again with the pending rows renewed; scan shift of the twenty chains and own checks",+20.0 (sign-off),0.0,"+12.4 / +0.9 (sign-off)",not recorded,"0 router violations; sign-off DRC 862 M4.W.3 markers on register file pins (tool row)",8218.4 (sign-off),not recorded,not recorded
